@@ -1,0 +1,491 @@
+Interface
+=========
+
+The scheduler ``sched`` sits between the NoC and the four channel command ports of one GDDR7 device.
+Everything here is seen at the block's pins, on rising edges of ``clk``.
+A cycle is numbered by the rising edge that ends it, so a value "in cycle T" is the value sampled at edge T.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 69
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Clock, 1.25 ns in functional mode and 10 ns in scan shift.
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, active low, asynchronous to ``clk``. It is synchronized as data, so ``clk`` must run while it is low.
+   * - ``req_valid``
+     - in
+     - 1
+     - A request or configuration packet is offered.
+   * - ``req_ready``
+     - out
+     - 1
+     - The block takes the packet offered in this cycle. Driven by a register.
+   * - ``req_data``
+     - in
+     - 96
+     - The packet (see below).
+   * - ``dfi0_cmd`` .. ``dfi3_cmd``
+     - out
+     - 40 each
+     - One command or NOP per cycle for channel 0 to 3. Driven by registers.
+   * - ``ntc0_valid`` .. ``ntc3_valid``
+     - out
+     - 1 each
+     - The data of a read on this channel is due in this cycle.
+   * - ``ntc0_data`` .. ``ntc3_data``
+     - out
+     - 16 each
+     - ID and bank of that read, 0 when the valid bit is 0.
+   * - ``pm_req``
+     - in
+     - 1
+     - Power manager's mode change or refresh hold request (four-phase with ``pm_ack``).
+   * - ``pm_mode``
+     - in
+     - 2
+     - Requested state, ``{NRZ, low power}``. Held stable while ``pm_req`` is 1.
+   * - ``pm_ack``
+     - out
+     - 1
+     - The change is done and issue is stopped until ``pm_req`` falls.
+   * - ``pm_idle``
+     - out
+     - 1
+     - Nothing is queued and no burst is in flight.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Held at 0 in functional operation.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - Scan chain ends. The chains are stitched after synthesis, so ``scan_out`` is 0 in the RTL.
+
+A transfer on the request port takes place in every cycle in which ``req_valid`` and ``req_ready`` are both 1.
+The NoC must hold ``req_data`` stable while ``req_valid`` is 1 and ``req_ready`` is 0.
+
+Reset
+-----
+
+``rst_n`` passes through two flip-flops without asynchronous clear, and every other register of the block is reset synchronously from their output.
+If ``rst_n`` is first sampled low at edge E, the synchronizer output falls at edge E+1 and the registers are reset from edge E+2.
+If ``rst_n`` is first sampled high at edge E, the synchronizer output rises at edge E+1 and the registers run from edge E+2 (the release).
+``rst_n`` must stay low for at least four edges with ``clk`` running.
+
+While the synchronizer output is 0:
+
+- ``req_ready``, ``pm_ack``, ``pm_idle`` and every ``ntcC_valid`` are 0, and every ``dfiC_cmd`` is NOP. These outputs are gated by the synchronizer output, so they are quiet from cycle E+2 on, and no transfer is accepted while the logic behind the port is in reset.
+- Every queue, window, log, the skid buffer and the decoder pipeline are emptied. Requests accepted before the reset are lost, and no notice is sent for a read issued before it.
+- The timing tables and mode registers return to their reset values.
+
+At the release:
+
+- The active table is the one that ``pm_mode`` selects in cycle E+2.
+- The DRAM is not reset with the block, so every bank is taken as open with an unknown row, and every timer starts as if every command had been issued to every bank in cycle E+2. The first command to each bank is therefore a PRE, issued no earlier than tRAS later.
+- ``req_ready`` is 1 in cycle E+2, and a request offered in that cycle is accepted.
+- If ``pm_req`` is 1 at release, the request is served (see Mode changes), because the fence acts on the level of ``pm_req``.
+
+Request packets
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [95:94]
+     - op
+     - 0 read, 1 write, 2 configuration write, 3 reserved (accepted and dropped)
+   * - [93:82]
+     - id
+     - Request ID, returned on the notice port for reads and on the DFI port for reads and writes
+   * - [81:80]
+     - qos
+     - Selects the urgency bound (mode registers 0x40 to 0x43)
+   * - [79:40]
+     - none
+     - Ignored
+   * - [39:0]
+     - address
+     - Byte address of a 32-byte burst
+
+The address is mapped as follows. Bits [4:0] and [39:32] are ignored (bits above 31 select the device).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address bits
+     - Field
+   * - [6:5]
+     - channel
+   * - [8:7]
+     - bank group
+   * - [14:9]
+     - column
+   * - [16:15]
+     - bank within the bank group
+   * - [31:17]
+     - row (15 bits)
+
+A sequential stream therefore gives each channel every fourth request and each bank group of a channel every fourth request of that channel, and a page takes 64 column accesses.
+
+A configuration packet (op 2) carries a register address in ``req_data[14:8]`` and a value in ``req_data[7:0]``. Its other bits are ignored.
+
+Registers
+---------
+
+All registers are 8 bits wide and write-only. A write to an address that is not listed is accepted and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+   * - 0x00 to 0x3F
+     - Timing table entry. Address bits [5:4] select the table state in ``pm_mode`` encoding (0 PAM3 normal, 1 PAM3 low power, 2 NRZ normal, 3 NRZ low power), bits [3:0] the parameter below.
+   * - 0x40 to 0x43
+     - Urgency bound for QoS 0 to 3, in cycles that an entry has waited in its window. 0 means never urgent.
+
+.. list-table:: Timing parameters, in cycles of ``clk``, with reset values per state
+   :header-rows: 1
+
+   * - Index
+     - Parameter
+     - Least value
+     - PAM3 normal
+     - PAM3 low power
+     - NRZ normal
+     - NRZ low power
+   * - 0
+     - tRCD
+     - 2
+     - 12
+     - 14
+     - 10
+     - 12
+   * - 1
+     - tRP
+     - 2
+     - 12
+     - 14
+     - 10
+     - 12
+   * - 2
+     - tRAS
+     - 2
+     - 28
+     - 32
+     - 24
+     - 28
+   * - 3
+     - tRC
+     - 2
+     - 40
+     - 46
+     - 34
+     - 40
+   * - 4
+     - tRRD_S
+     - 2
+     - 4
+     - 4
+     - 4
+     - 4
+   * - 5
+     - tRRD_L
+     - 2
+     - 6
+     - 6
+     - 5
+     - 6
+   * - 6
+     - tFAW
+     - 2
+     - 16
+     - 20
+     - 16
+     - 20
+   * - 7
+     - tCCD_S
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+   * - 8
+     - tCCD_L
+     - 4
+     - 6
+     - 6
+     - 5
+     - 6
+   * - 9
+     - tWTR_S
+     - 2
+     - 4
+     - 5
+     - 3
+     - 4
+   * - 10
+     - tWTR_L
+     - 2
+     - 8
+     - 9
+     - 6
+     - 8
+   * - 11
+     - tRTW
+     - 2
+     - 12
+     - 14
+     - 10
+     - 12
+   * - 12
+     - tRTP
+     - 2
+     - 4
+     - 5
+     - 4
+     - 5
+   * - 13
+     - tWR
+     - 2
+     - 12
+     - 14
+     - 10
+     - 12
+   * - 14
+     - RL
+     - 8
+     - 16
+     - 20
+     - 12
+     - 16
+   * - 15
+     - WL
+     - 8
+     - 10
+     - 12
+     - 8
+     - 10
+
+A written value below the parameter's least value is stored as the least value.
+The least value of 4 for tCCD_S and tCCD_L is the burst length, and the least value of 8 for RL and WL covers the depth of the notice path.
+Mode register reset values: urgency bound 255 for QoS 0, 128 for QoS 1, 64 for QoS 2 and 16 for QoS 3.
+
+Every burst occupies the channel's data bus for BL = 4 cycles.
+The reset tables keep every burst apart on the data bus. A configured table must satisfy tRTW > RL + BL - WL for the same, and the block doesn't check this.
+
+A configuration write takes effect when it leaves the decoder, in port order with the requests around it.
+A write to the active table, to the table that a mode change in progress will make active, or to the table that the last swap left while bursts issued before that swap are in flight, is held in the decoder until ``pm_idle`` is 1 and no mode change is in progress. Requests behind it wait, and the port stalls once the skid buffer is full.
+Seen at the pins, a write to the active table binds every command of every request accepted after the configuration packet, and no command of a request accepted before it.
+
+DFI command
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - NOP
+     - ACT
+     - RD, WR
+     - PRE
+   * - [2:0]
+     - 0
+     - 1
+     - 2 (RD), 3 (WR)
+     - 4
+   * - [6:3]
+     - 0
+     - bank
+     - bank
+     - bank
+   * - [21:7]
+     - 0
+     - row
+     - [12:7] column, [21:13] ID[8:0]
+     - 0
+   * - [24:22]
+     - 0
+     - 0
+     - ID[11:9]
+     - 0
+   * - [39:25]
+     - 0
+     - 0
+     - 0
+     - 0
+
+The 4-bit bank is ``{bank group, bank}``. Op codes 5 to 7 are never driven.
+RD and WR carry the request's ID, so that the PHY and data path fetch write data by ID. Writes issue out of port order, and ID is the only link between a WR and its data.
+
+Notices
+-------
+
+For every RD that appears on ``dfiC_cmd`` in cycle T, ``ntcC_valid`` is 1 in cycle T + RL, where RL is the value of the table in force in cycle T, and ``ntcC_data`` is ``{ID[11:0], bank[3:0]}`` of that read.
+Notices of one channel come in the order of their reads, at most one per cycle. ``ntcC_valid`` is 1 in no other cycle.
+
+A channel holds at most 32 reads whose notice is not yet sent. A read is not issued while that many are outstanding.
+
+Scheduling
+----------
+
+Each request becomes one column command (RD or WR), preceded by a PRE and an ACT when its bank has another row open (or an unknown row), and by an ACT when the bank is closed.
+Every request is issued exactly once. Each channel issues at most one command per cycle.
+
+Requests are accepted in port order.
+Each bank group of each channel has one queue of 32 + WINDOW_DEPTH entries (WINDOW_DEPTH is 4). A request whose queue is full holds the port, so one full queue stalls all traffic behind it.
+The skid buffer behind the port holds 2 more packets. While issue is stopped, exactly 34 + WINDOW_DEPTH requests to one bank group are accepted before ``req_ready`` stays 0.
+
+The picker of each channel chooses among the oldest WINDOW_DEPTH entries of each of the channel's four queues.
+An entry is ready when its next command meets every timing rule below. Among ready entries the picker takes, in this order: an urgent entry (one that has waited in its window for at least its QoS bound), a column command to an open row, then an ACT or PRE. Within a class the oldest entry wins.
+A PRE is not ready while any window entry that is not itself blocked by the same-address rule hits the open row of that bank, unless an urgent entry waits on that bank.
+
+The decoder gives each request an 8-bit sequence number per channel for the age compare. It holds the port while the request at its head targets a channel whose next sequence number is 127 or more ahead of that channel's oldest queued entry.
+Seen at the pins: among the requests of one channel that are accepted and whose column command has not yet appeared, the first and the last accepted are at most 128 requests of that channel apart (126 in the queues and two more in the skid buffer).
+
+Latency
+-------
+
+A request accepted in cycle A to an idle channel, whose first command meets its timing rules at once, has that command on its DFI port in cycle A + 5.
+The specification's limit is 6 cycles. The path is: skid buffer, decode and broadcast to the channel, window insert, registered readiness, and the picker into the DFI output register.
+
+Timing rules
+------------
+
+Cycle numbers are those in which the commands appear on the DFI port of one channel. Values are those of the table in force when the later command issues, except where a table swap says otherwise (see Mode changes). BL is 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scope
+     - Least distance
+   * - ACT
+     - ACT
+     - same bank
+     - tRC
+   * - ACT
+     - PRE
+     - same bank
+     - tRAS
+   * - PRE
+     - ACT
+     - same bank
+     - tRP
+   * - ACT
+     - RD or WR
+     - same bank
+     - tRCD
+   * - RD
+     - PRE
+     - same bank
+     - tRTP
+   * - WR
+     - PRE
+     - same bank
+     - WL + BL + tWR
+   * - ACT
+     - ACT
+     - other bank, same bank group
+     - tRRD_L
+   * - ACT
+     - ACT
+     - other bank group
+     - tRRD_S
+   * - ACT
+     - fifth ACT
+     - channel
+     - tFAW after the first of the four before it
+   * - RD
+     - RD
+     - same or other bank group
+     - tCCD_L or tCCD_S
+   * - WR
+     - WR
+     - same or other bank group
+     - tCCD_L or tCCD_S
+   * - RD
+     - WR
+     - channel
+     - the larger of tRTW and tCCD
+   * - WR
+     - RD
+     - same or other bank group
+     - WL + BL + tWTR_L or WL + BL + tWTR_S, and at least tCCD
+
+A RD or WR goes only to an open bank with the request's row. An ACT goes only to a closed bank. A PRE goes to a bank that is open or whose row is unknown after reset.
+Read data occupies cycles T + RL to T + RL + 3 and write data T + WL to T + WL + 3, and no two bursts of one channel overlap.
+
+Mode changes and refresh hold
+-----------------------------
+
+The power manager raises ``pm_req`` with ``pm_mode`` stable and waits for ``pm_ack``. The fence acts on the level of ``pm_req`` while ``pm_ack`` is 0.
+
+1. Issue stops on every channel. No command appears on any DFI port from the fourth cycle after the one in which ``pm_req`` is first sampled 1, until ``pm_ack`` has fallen.
+2. What follows depends on ``pm_mode`` against the active state:
+
+   - Same state: a refresh hold. The fence waits until no burst is in flight, then precharges every bank that is open or unknown (each PRE meets its timing rules) and marks every bank closed.
+   - Power state differs: a drain. The fence waits until no burst is in flight (the last read's notice sent, and the last write's data ended plus tWR).
+   - Only the signaling differs: a re-time, with no drain. Bursts in flight go on.
+
+3. For a drain or re-time, the active table is swapped to the one that ``pm_mode`` selects and the mode epoch increments.
+4. ``pm_ack`` rises. While it is 1 no command is issued, and the power manager switches the device and the PHY (or sends refresh, after a refresh hold).
+5. The power manager lowers ``pm_req``. ``pm_ack`` falls in the next cycle, and issue resumes from the cycle after that, against the new table.
+
+Reads issued before a swap keep the due cycle that they were issued with, so their notices are unchanged.
+After a re-time, each RD or WR is held until its data starts after the last burst issued before the swap has ended, and a RD also until tWTR_L of the old table has passed after the end of the last write burst issued before the swap.
+After any swap, each PRE is held until the last write burst issued before the swap has ended plus the larger of the old and the new tWR.
+All other timers compare the cycles since their command against the new table.
+
+After a refresh hold every bank is closed, so each bank's next command is an ACT, no earlier than tRP after its PRE.
+
+``pm_idle`` is 1 only while no packet is in the skid buffer, decoder or queues and no burst is in flight. It is 0 from the second cycle after a request is accepted until that request's burst has ended, and it rises within 4 cycles once these conditions hold.
+
+Ordering
+--------
+
+Where requests meet on one address or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two requests to the same channel, bank group, bank, row and column
+     - Their column commands issue in port order, so a read after a write sees the written data and the last write wins.
+   * - Two requests to the same bank with different rows
+     - Order is free. Row hits may pass a miss until the miss is urgent.
+   * - Requests to different banks or bank groups
+     - Order is free, by the picker's classes and age.
+   * - Two requests with the same ID
+     - Order is free. The data path reorders by the ID carried on the DFI and notice ports.
+   * - A request and a configuration write to the active table
+     - As described under Registers: the write binds exactly the requests accepted after it.
+   * - A request accepted while a mode change or refresh hold is in progress
+     - Queued, and issued after ``pm_ack`` falls, against the new table.
+   * - A full queue or the sequence span limit
+     - The port stalls, and every later request waits, whatever its target.
+   * - Two reads due on one channel in one cycle
+     - Can't happen: bursts never overlap, so due cycles are at least BL apart.
+
+Scan
+----
+
+While ``scan_en`` is 1, every ``dfiC_cmd`` is NOP and ``ntcC_valid``, ``req_ready`` and ``pm_ack`` are 0, so shifting reaches neither the PHY nor the data path.
+After shifting, the block must be reset before functional traffic.
