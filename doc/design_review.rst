@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work, by working concrete cases through it. Each finding below held for the plan, and the specification carries its fix. The last column names the testbench run (``+test=NAME``), model or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Bank 5 has row 100 open, and its window holds U (row 200, urgent) and H (row 100). The PRE for U issues in cycle t, but H's flags were built before it, so a RD reaches the precharged bank in t+1. The same happens to a hit inserted on the edge of the PRE, and to a read held only by a full log.
+     - serious
+     - The pick clears in the next state every flag it invalidates. An entry inserted on that edge takes its bits from the bank state after the pick.
+     - DFI checker in every run; ``hits`` (urgent miss with a waiting hit, hit in the PRE's cycle, read held by a full log); picker Murphi model
+   * - R2
+     - With column at [10:5] and channel at [12:11], a sequential read stream puts 64 requests into one queue, the port stalls after about 40 and the column fill is at most 65%.
+     - serious
+     - Channel [6:5], bank group [8:7], column [14:9], bank [16:15], row [31:17].
+     - ``workload`` (sequential phase, ``column_fill_pct``)
+   * - R3
+     - The window is full and the SRAM holds one entry. That entry's refill read starts, the SRAM count reads 0, and a new request takes the bypass, so two entries land in one slot or a read passes a write to its address.
+     - serious
+     - Bypass only while the SRAM part is empty and no refill read is outstanding, and at most one insert per queue per cycle.
+     - ``same_address``; scoreboard (exactly once, same-address order)
+   * - R4
+     - With RL 3 the log is written at issue + 2 and the notice needs issue + 5, so it is late. With an equality compare the head never retires and the log fills.
+     - minor
+     - RL and WL are clamped to at least 8, and a notice is due at or after its due cycle.
+     - ``config`` (writes below the clamps, notice cycle)
+   * - R5
+     - PAM3 RL 24 to NRZ RL 20 with tCCD 4: the last PAM3 read at 100 has data 124 to 127, and the first NRZ read at 105 has data 125 to 128. Longer old tCCD and tRTW collide the same way.
+     - serious
+     - After a re-time each CAS waits until its data starts after the last old burst ends, and a RD also the old tWTR after the last old write.
+     - ``fence`` (RL shortening and lengthening under load); data-bus and notice-order checks
+   * - R6
+     - ``req_ready`` stays high into the edge at which reset acts and the request is lost. After reset the bank state says closed while the device has rows open. A mode change pending across reset is never acknowledged.
+     - serious
+     - Ports gated by the synchronizer output, banks taken as open with unknown rows, timers restarted, mode loaded from ``pm_mode`` at release, fence on the level of ``pm_req``.
+     - ``reset`` (mid-traffic, mid-fence, access in the first cycle after release)
+   * - R7
+     - During scan shift the DFI registers shift chain data to the PHY, and tables may hold values below the clamps afterwards.
+     - minor
+     - Outputs forced quiet while ``scan_en`` is 1, and a reset required after shifting.
+     - ``reset`` (scan_en pulse); scan shift simulation
+   * - R8
+     - Sixteen macros each with its own 6 um channel need 193 um of a 175 um die, and a channel can't hold a window and its hold buffers. Mirrored log macros would face the die edge.
+     - serious
+     - Facing pairs with one 6 um channel, windows in a band under the row, log macros unrotated.
+     - floorplan check in CI; placement density at the first placed run
+   * - R9
+     - A 30-gate loop at SS takes 1,570 ps in RVT and 1,165 ps in LVT against about 1,030 ps, and DFI registers at the south edge add 65 to 85 um of wire into the select.
+     - serious
+     - Loop cone in SLVT within the 25% share, DFI registers next to the picker.
+     - placed timing record; SLVT share script
+   * - R10
+     - ICGx1 into 46 flip-flops costs 116 to 177 ps at SS: insertion 341 to 402 ps against 350, gated against free skew 85 to 145 ps against 80.
+     - serious
+     - ICGx4 or stronger in SLVT, gated branches balanced, budget 275 ps.
+     - insertion and skew script on the first clock tree run
+   * - R11
+     - An outline from the Liberty macro area (82.4 um2) gives 56.8% utilization instead of 54%.
+     - minor
+     - Area sums use the LEF macro area.
+     - utilization in the floorplan check
+   * - R12
+     - The table left by a swap can be rewritten while bursts from before the swap are in flight, so a rule that reads the old tWTR sees a changed value.
+     - minor
+     - Configuration writes to that table wait until those bursts are done.
+     - ``config`` (write during a re-time)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With tCCD_S 4, row-hit reads in banks 0 and 4 both have their CAS flags set. RD to bank 0 issues in t, bank 4's flag was built without it, and its RD follows in t+1. Two ACTs break tRRD the same way.
+     - serious
+     - After a RD or WR the pick clears every CAS flag of the channel, and after an ACT every ACT flag, inside the loop.
+     - ``hits`` (two hits ready in one cycle, two ACTs ready in one cycle); DFI checker; picker Murphi model without the clear
+   * - S2
+     - Write-to-precharge is 40 cycles in the old table and 28 in the new. A WR issues at 0 and the tables swap at 4, so a PRE at 28 cuts the write recovery that the device needs until 40. A drain that ends with the write data has the same fault.
+     - serious
+     - After any swap each PRE waits until the last old write's data has ended plus the larger of the old and new tWR, and a drain waits for tWR too.
+     - ``fence``; protocol Murphi model; DFI checker's cross-swap rule
+   * - S3
+     - Refresh can't be scheduled around the block. An outside agent that precharges and refreshes leaves the scheduler with rows it still thinks open, and the next hit goes to a closed bank.
+     - serious
+     - A ``pm_req`` for the active state is a refresh hold: drain, precharge every bank, mark all closed, acknowledge, and issue nothing until ``pm_req`` falls.
+     - ``fence`` and ``full`` (refresh hold); ``idle_latency`` (closed bank after a hold)
+   * - S4
+     - Issue resumed one cycle after the swap, before the power manager could switch the device. A RD at the new RL of 12 while the device is still at 20 gets its notice 8 cycles early.
+     - serious
+     - Issue stays stopped from the swap until ``pm_req`` falls. The power manager switches the device and PHY while ``pm_ack`` is 1.
+     - ``fence`` (no command while ``pm_ack`` is 1)
+   * - S5
+     - The reset synchronizer cleared asynchronously, so a reset arriving just before an edge could leave some bits of a DFI register loaded with a WR and others reset, sending a corrupt command.
+     - serious
+     - ``rst_n`` is synchronized as data, with no asynchronous clear, and only the synchronizer output resets the block and gates the ports. The clock must run during reset.
+     - ``reset``; crossings check at sign-off
+   * - S6
+     - Writes are reordered, but nothing told the data path which write was issued, so write data sent in request order lands at the wrong address.
+     - serious
+     - RD and WR carry the 12-bit ID on the DFI port, and the PHY fetches write data by ID.
+     - scoreboard (ID checked on every RD and WR)

@@ -1,0 +1,235 @@
+Specification
+=============
+
+The block is the command scheduler for one GDDR7 device. It takes read and write requests from the NoC, sorts them into one queue per bank group, and issues ACT, RD, WR and PRE on four channel command ports so that the device's timing rules hold and open rows are reused.
+It is one flat level, the module ``sched``, in ASAP7 at 800 MHz, with all 20 SRAM macros placed in it. The accelerator carries eight instances, one per device.
+
+What is seen at the pins is specified in the interface document (Interface). This document gives the structure, the floorplan, the clocking and the budgets that the implementation follows.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Count
+     - Holds
+   * - Request decoder
+     - ``u_decode``
+     - 1
+     - Skid buffer of 2 entries, op decode, address map, sequence counters, queue credits, configuration writes
+   * - Command queue
+     - ``u_chan[c].u_queue[g]``
+     - 16
+     - One 32x46 SRAM as a FIFO, and a window of ``WINDOW_DEPTH`` entries in flip-flops
+   * - Bank state
+     - ``u_chan[c].u_banks``
+     - 4
+     - Open flag, open row and elapsed-cycle timers of 16 banks
+   * - Picker
+     - ``u_chan[c].u_picker``
+     - 4
+     - Readiness flags, age matrix, command select, channel timers, DFI output register
+   * - Timing tables
+     - ``u_tables``
+     - 1
+     - Four states (PAM3 and NRZ, normal and low power) of 16 parameters, and the mode registers
+   * - Mode fence
+     - ``u_fence``
+     - 1
+     - Power manager handshake, stop, drain or re-time, refresh hold, table swap, mode epoch
+   * - Read log
+     - ``u_chan[c].u_log``
+     - 4
+     - One 32x46 SRAM of issued reads (ID, bank, epoch, due cycle), head prefetch, notice registers
+
+``u_chan[c]`` is the per-channel module ``sched_channel``. The SRAMs sit behind the wrapper ``sram_1r1w_32x46``, the clock gates behind ``clock_gate`` and the reset synchronizer is ``reset_sync``.
+
+A queue entry is 46 bits: bank 2, row 15, column 6, ID 12, write 1, QoS 2 and an 8-bit sequence number.
+``WINDOW_DEPTH`` is 4. Values from 2 to 6 are accepted, and the window depth moves the size most.
+
+Request path
+------------
+
+A request reaches its first command on an idle channel through five register stages:
+
+1. the skid buffer captures the port;
+2. decode, sequence number and the broadcast register at the channel slice;
+3. window insert (the SRAM is bypassed only while its part of the queue is empty and no refill read is outstanding, so FIFO order holds);
+4. the registered readiness flags of the new entry;
+5. the picker's select into the DFI output register.
+
+That is 5 cycles against the limit of 6. We keep the spare cycle for the wire from the north pins to the far slices.
+
+Picker loop
+-----------
+
+Each channel issues at most one command per cycle. In one cycle the picker reads the registered readiness of its 4 x ``WINDOW_DEPTH`` entries, takes the oldest ready entry of the highest class, and updates the bank state, the channel timers and the windows.
+The loop can't be pipelined, because the latency limit leaves no room and each pick must see the effect of the one before it.
+
+Readiness is computed a cycle ahead from elapsed-cycle counters and registered. The flags for cycle t+1 are built in cycle t from counters that do not yet include the pick of cycle t, so the pick clears in their next state every flag that it invalidates:
+
+- every flag of the entries in the bank it commanded;
+- every CAS flag of a bank that it precharged;
+- every CAS flag of the channel after a RD or WR;
+- every ACT flag of the channel after an ACT.
+
+From cycle t+2 the counters include the pick. Every table value is at least 2 (tCCD at least 4), so the clears make the one-cycle lag exact.
+An entry inserted on the edge of a pick takes its row-hit and same-address bits from the bank state after that pick.
+
+Age is kept in an age matrix per channel. Within a queue the window is in FIFO order. Across queues the matrix row of a new entry is set at insert by comparing 8-bit sequence numbers modulo 256. That is exact only while the channel's entries span fewer than 128 numbers, so the decoder stops enqueueing into a channel whose next number is 127 or more ahead of its oldest entry.
+
+Timing tables and fence
+-----------------------
+
+The four tables hold 16 parameters of 8 bits in cycles of ``clk``. Each channel keeps registered copies of the active table and of the table that the last swap left, so that no table value crosses the die inside a cycle.
+The write-to-read readiness compares the cycles since the last write with a threshold that the fence selects. A change in how that threshold is chosen across a swap stays local to the fence and the picker readiness, and the picker area keeps room for about 1,500 added cells.
+
+The fence acts on the level of ``pm_req``. It stops issue, then drains (power state change), re-times (signaling change) or closes every bank (request for the active state, the refresh hold). It then swaps the active table, raises ``pm_ack``, and keeps issue stopped until ``pm_req`` falls, so that the power manager can switch the device and the PHY while nothing is issued.
+
+The read log of a channel is written up to 2 cycles after the read issues (the write crosses the die in two register stages). RL is at least 8 cycles, so the head is read and the notice register loaded in time. A notice is due when its due cycle is at or before the current cycle, so a late head can never stall the log.
+
+Refresh is not a unit of this block. The block issues ACT, RD, WR and PRE only, and refresh is scheduled around it through the refresh hold (Integration).
+
+Memories
+--------
+
+All 20 macros are the kit's ``fakeregfile_32x46``: 6.08 by 16.8 um in its LEF (102.1 um2), every signal pin on the west edge on M4 when unrotated, supply pins on M4, typical Liberty only (218 ps clock to output, 50 ps setup and hold), and no GDS.
+The wrapper ties the write mask to all ones and both clocks to the queue's clock, and asserts that one address is never read and written in one cycle. The kit's simulation model ORs writes into the word, so the project has its own.
+
+Sign-off derates the macro by 10% as a typical-only view, and every figure that depends on it is an estimate.
+Hold at the macro inputs (50 ps) needs delay cells. Each macro has 58 timed inputs (the write mask is tied), and at 3 to 5 buffers an input that is 3,500 to 5,800 cells in the pin channels.
+
+Clocks, reset and test
+----------------------
+
+There is one clock domain. ``rst_n`` is synchronized as data by ``reset_sync`` (two flip-flops without asynchronous clear, left out of the scan chains), so both its assertion and its release are synchronous to ``clk``. Every other register has a synchronous reset from that output, because the kit's scan flip-flops have no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Held
+   * - ``func``
+     - ``clk`` at 1.25 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - ``clk`` at 10 ns
+     - ``scan_en`` = 1, ``rst_n`` = 1
+
+Flip-flops are swapped to SDFHx1 after the floorplan and stitched by location after the first global placement, into 16 chains of about equal length, 4 for each channel slice. SDFHx1 has only an inverted output, so each chain inverts. ``scan_en`` drives the scan flip-flops and the test enable of every clock gate through a buffer tree.
+
+The clock gates are ICGx4 in SLVT (about 50 ps at SS) on the window entries, the tables and the log heads. An ICGx1 would take 116 to 177 ps into 46 flip-flops and break the insertion and skew limits.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay (ps)
+     - Output delay (ps)
+     - Source
+   * - ``req_valid``, ``req_data``
+     - func
+     - 560
+     -
+     - requirement (NoC router nearby)
+   * - ``req_ready``
+     - func
+     -
+     - 560
+     - ours, same router as the request
+   * - ``dfi*``
+     - func
+     -
+     - 625
+     - requirement (PHY at the die edge)
+   * - ``ntc*``
+     - func
+     -
+     - 500
+     - requirement
+   * - ``pm_req``, ``pm_mode``
+     - func
+     - 440
+     -
+     - requirement
+   * - ``pm_ack``, ``pm_idle``
+     - func
+     -
+     - 440
+     - ours, same power manager
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 440
+     - 440
+     - ours
+   * - every port
+     - shift
+     - 2000
+     - 2000
+     - ours
+
+Budgets count from the mean clock arrival at the registers. Hold (minimum) delays are 0. ``rst_n`` is asynchronous and bounded by a maximum delay of one period into its synchronizer. Every port is driven by a BUFx4 and loaded with 5 fF.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle fixed at RTL freeze from the measured standard-cell area and the LEF macro area at 54% utilization.
+At 50,000 cells the standard cells take about 6,000 um2 (scan flip-flop 0.36 um2, average logic cell 0.075 um2) and the macros 2,042 um2, so the core is about 14,900 um2, a die of about 173 by 86 um.
+
+- Four channel slices lie side by side, channel 0 at the west and channel 3 at the east, each with its DFI pins on the south edge below it.
+- The 16 queue macros line the north edge, four above each slice, flush with the core edge. They stand in facing pairs (one mirrored about the Y axis, with a 6 um pin channel), so 8 pairs take 8 x (2 x 6.08 + 6) = 145 um of the width. The pin channel holds only the pin escapes and the hold buffers. Each slice's windows sit in a band about 12 um tall under its macro row.
+- The 4 log macros are stacked on the east edge, unrotated so that their pins face west, with the notice pins beside them. The stack takes 67 um of the height.
+- The request pins sit at the centre of the north edge. The decoder is under the macro row there and broadcasts to the slices through one register stage.
+- In each slice, from north to south: window band, picker with its DFI output registers, bank state. The DFI registers stay with the picker, so the select never crosses the slice. The output budget (1,250 less 625 less 38 less 162 ps clock to output, about 425 ps) carries the 40 to 60 um to the south pins.
+- The tables are in the die centre and the fence by the power manager pins on the west edge.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5 and M6 the kit's straps, and M8 and M9 wide straps. M7 is left to signals apart from the via stacks. The block's supply pins are its M9 straps, and M5 straps cross every macro to reach its M4 supply pins.
+The static drop must stay within 3% on each rail with 1.5 mW per queue macro and 1.2 mW per log macro. The analysis takes one figure per macro master, so sign-off applies 1.5 mW to all 20, which is 1.2 mW more in total than stated and errs on the safe side. Signals use M1 to M7.
+
+Clock tree
+----------
+
+The clock enters at the northeast corner, far from the southern pickers and the PHY ports. The root buffer stands at the pin, and a trunk on M6 and M7 at double width and spacing runs to the die centre. An H-tree goes from there to one tap per slice, and the local trees are built from those taps.
+The limits are 350 ps of insertion delay at the slow corner and 80 ps of skew at every corner, counting flip-flops, clock gates and macro clock pins. Clock buffers are SLVT.
+
+.. list-table:: Insertion estimate at SS
+   :header-rows: 1
+
+   * - Segment
+     - ps
+   * - Trunk
+     - 75
+   * - H-tree
+     - 50
+   * - Local tree
+     - 100
+   * - Clock gate
+     - 50
+   * - Total
+     - 275
+
+Budgets
+-------
+
+At SS the SLVT scan flip-flop's clock to output is 56 to 102 ps and its setup 20 ps (RVT: 92 to 162 and 36). 1,250 ps less 38 ps of uncertainty, 102 ps clock to output, 20 ps setup and the 5% derate leaves about 1,030 ps of logic and wire in SLVT.
+Placed timing with scan flip-flops, clock gates, derate and uncertainty must come within 5% of the period (62 ps) before routing work starts.
+
+The picker loop is about 30 gates: readiness flags, three class masks, a 16-way oldest-first select, a one-hot mux of row and bank, and the next-state logic. At SS that is about 1,570 ps in RVT, 1,165 ps in LVT and 930 ps in SLVT, so the loop cone is SLVT, with under 40 um of wire inside one slice.
+SLVT is capped at 25% of the cells by the package's thermal budget, and is counted on the final netlist. The four loop cones are about 16% of the cells, and the clock tree and gates a few hundred more.
+
+Sign-off
+--------
+
+``sched`` is signed off by ``signoff run signoff/sched.toml`` in modes ``func`` and ``shift`` at the SS, TT and FF corners, with the locked limits of the specification. The block has no hierarchy, so that run's timing is the flat timing.
+The project's own scripts cover the scan shift simulation through every chain, a four-state run in which no control output is unknown after reset, the SLVT share, clock insertion and skew, utilization and the idle latency.
