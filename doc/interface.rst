@@ -290,7 +290,7 @@ Every burst occupies the channel's data bus for BL = 4 cycles.
 The reset tables keep every burst apart on the data bus. A configured table must satisfy tRTW > RL + BL - WL for the same, and the block doesn't check this.
 
 A configuration write takes effect when it leaves the decoder, in port order with the requests around it.
-A write to the active table, to the table that a mode change in progress will make active, or to the table that the last swap left while bursts issued before that swap are in flight, is held in the decoder until ``pm_idle`` is 1 and no mode change is in progress. Requests behind it wait, and the port stalls once the skid buffer is full.
+A write to the active table, to the table that a mode change in progress will make active, or to the table that the last swap left while bursts issued before that swap are in flight, is held in the decoder until every queue is empty, no burst is in flight and no mode change is in progress. Requests behind it wait, and the port stalls once the skid buffer is full.
 Seen at the pins, a write to the active table binds every command of every request accepted after the configuration packet, and no command of a request accepted before it.
 
 DFI command
@@ -353,7 +353,8 @@ The skid buffer behind the port holds 2 more packets. While issue is stopped, ex
 
 The picker of each channel chooses among the oldest WINDOW_DEPTH entries of each of the channel's four queues.
 An entry is ready when its next command meets every timing rule below. Among ready entries the picker takes, in this order: an urgent entry (one that has waited in its window for at least its QoS bound), a column command to an open row, then an ACT or PRE. Within a class the oldest entry wins.
-A PRE is not ready while any window entry that is not itself blocked by the same-address rule hits the open row of that bank, unless an urgent entry waits on that bank.
+A PRE is not ready while any window entry that is not itself blocked by the same-address rule hits the open row of that bank, unless the PRE is for an urgent entry (an urgent miss on that bank).
+An entry takes its QoS bound from the mode registers when it enters its window.
 
 The decoder gives each request an 8-bit sequence number per channel for the age compare. It holds the port while the request at its head targets a channel whose next sequence number is 127 or more ahead of that channel's oldest queued entry.
 Seen at the pins: among the requests of one channel that are accepted and whose column command has not yet appeared, the first and the last accepted are at most 128 requests of that channel apart (126 in the queues and two more in the skid buffer).
@@ -444,7 +445,7 @@ The power manager raises ``pm_req`` with ``pm_mode`` stable and waits for ``pm_a
    - Power state differs: a drain. The fence waits until no burst is in flight (the last read's notice sent, and the last write's data ended plus tWR).
    - Only the signaling differs: a re-time, with no drain. Bursts in flight go on.
 
-3. For a drain or re-time, the active table is swapped to the one that ``pm_mode`` selects and the mode epoch increments.
+3. For a drain or re-time, the active table is swapped to the one that ``pm_mode`` selects.
 4. ``pm_ack`` rises. While it is 1 no command is issued, and the power manager switches the device and the PHY (or sends refresh, after a refresh hold).
 5. The power manager lowers ``pm_req``. ``pm_ack`` falls in the next cycle, and issue resumes from the cycle after that, against the new table.
 

@@ -39,11 +39,11 @@ Units
    * - Mode fence
      - ``u_fence``
      - 1
-     - Power manager handshake, stop, drain or re-time, refresh hold, table swap, mode epoch
+     - Power manager handshake, stop, drain or re-time, refresh hold, table swap, and the end of the last burst before a swap
    * - Read log
      - ``u_chan[c].u_log``
      - 4
-     - One 32x46 SRAM of issued reads (ID, bank, epoch, due cycle), head prefetch, notice registers
+     - One 32x46 SRAM of issued reads (ID, bank, due cycle), head prefetch, notice registers
 
 ``u_chan[c]`` is the per-channel module ``sched_channel``. The SRAMs sit behind the wrapper ``sram_1r1w_32x46``, the clock gates behind ``clock_gate`` and the reset synchronizer is ``reset_sync``.
 
