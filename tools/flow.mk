@@ -1,0 +1,126 @@
+# Synthesis (gatesyn), place and route (laypnr under OpenROAD-flow-scripts) and the
+# equivalence check (eqcheck). Outputs go to build/flow. A stage is redone when the
+# content of one of its inputs changes, not its date.
+
+FLOW_OUT ?= build/flow
+FLOW_THREADS ?= 4
+PNR_EXE := /usr/local/bin/laypnr
+OPENROAD_VIEWER := openroad
+
+RTL_FILES = $(filter %/sched_pkg.sv,$(wildcard rtl/*.sv)) $(sort $(filter-out %/sched_pkg.sv,$(wildcard rtl/*.sv)))
+FLOW_SCRIPTS = flow/config.mk flow/outline.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl flow/report_place.tcl
+
+ORFS_WORK = $(abspath $(FLOW_OUT))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/sched/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_OUT))/synth/sched.v
+
+# Content stamps: the file is rewritten only when the sums of its inputs change.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan place image check_floorplan check_floorplan_bad eqcheck FORCE
+FORCE:
+comma := ,
+
+# SYNTHESIS
+$(FLOW_OUT)/stamps/synth: $(RTL_FILES) tools/synth.tcl constraints/sched_func.sdc FORCE
+	$(stamp)
+
+$(FLOW_OUT)/synth/sched.v: $(FLOW_OUT)/stamps/synth
+	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
+	rm -rf $(FLOW_OUT)/synth && mkdir -p $(FLOW_OUT)/synth
+	gatesyn tools/synth.tcl $(FLOW_OUT)/synth constraints/sched_func.sdc $(RTL_FILES) \
+		> $(FLOW_OUT)/synth/synth.log 2>&1 || { tail -30 $(FLOW_OUT)/synth/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001|Warning" $(FLOW_OUT)/synth/synth.log || true
+	tclsh tools/unit_cells.tcl $(FLOW_OUT)/synth > $(FLOW_OUT)/synth/unit_cells.log 2>&1 \
+		|| { tail -20 $(FLOW_OUT)/synth/unit_cells.log; exit 1; }
+	cat $(FLOW_OUT)/synth/unit_cells.txt
+
+synth: $(FLOW_OUT)/synth/sched.v
+
+# FLOORPLAN
+$(FLOW_OUT)/stamps/floorplan: $(FLOW_OUT)/synth/sched.v $(FLOW_SCRIPTS) constraints/sched_func.sdc FORCE
+	$(stamp)
+
+$(FLOW_OUT)/floorplan.def: $(FLOW_OUT)/stamps/floorplan
+	rm -rf $(ORFS_WORK) && mkdir -p $(ORFS_RESULTS)
+	cp $(FLOW_OUT)/synth/sched.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/sched_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	ODB_FILE=$(ORFS_RESULTS)/2_floorplan.odb DEF_FILE=$(abspath $@) $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+
+floorplan: $(FLOW_OUT)/floorplan.def
+
+# PLACEMENT
+$(FLOW_OUT)/stamps/place: $(FLOW_OUT)/floorplan.def $(PLACE_SCRIPTS) FORCE
+	$(stamp)
+
+$(FLOW_OUT)/place.def: $(FLOW_OUT)/stamps/place
+	$(ORFS) do-place
+	ODB_FILE=$(ORFS_RESULTS)/3_place.odb DEF_FILE=$(abspath $@) $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+	ODB_FILE=$(ORFS_RESULTS)/3_place.odb VERILOG_FILE=$(abspath $(FLOW_OUT))/place.v $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_verilog.tcl > /dev/null
+	cp $(ORFS_WORK)/reports/asap7/sched/base/sched_place_*.rpt $(FLOW_OUT)/
+	cat $(FLOW_OUT)/sched_place_summary.rpt $(FLOW_OUT)/sched_place_cells.rpt
+
+place: $(FLOW_OUT)/place.def
+
+# LAYOUT PICTURE
+$(FLOW_OUT)/place.png: $(FLOW_OUT)/place.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IMAGE_DEF=$< IMAGE_FILE=$@ \
+		$(OPENROAD_VIEWER) -exit flow/image.tcl > $(FLOW_OUT)/place_image.log 2>&1
+	test -s $@
+
+image: $(FLOW_OUT)/place.png
+
+# FLOORPLAN CHECK
+# Passes only on exit 0 and the script's closing line.
+CHECK_FLOORPLAN = FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD_VIEWER) -exit scripts/check_floorplan.tcl
+
+check_floorplan: $(FLOW_OUT)/floorplan.def $(FLOW_OUT)/place.def
+	CHECK_DEF=$(FLOW_OUT)/floorplan.def CHECK_STAGE=floorplan $(CHECK_FLOORPLAN) > $(FLOW_OUT)/check_floorplan.log 2>&1; \
+		status=$$?; grep -E "^(ok|FAIL|check_floorplan):" $(FLOW_OUT)/check_floorplan.log; \
+		test $$status -eq 0 && grep -q "meets the targets" $(FLOW_OUT)/check_floorplan.log
+	CHECK_DEF=$(FLOW_OUT)/place.def CHECK_STAGE=placed $(CHECK_FLOORPLAN) > $(FLOW_OUT)/check_placed.log 2>&1; \
+		status=$$?; grep -E "^(ok|FAIL|check_floorplan):" $(FLOW_OUT)/check_placed.log; \
+		test $$status -eq 0 && grep -q "meets the targets" $(FLOW_OUT)/check_placed.log
+
+# The committed case has one queue macro turned R180; the check must refuse it for that.
+check_floorplan_bad:
+	@mkdir -p $(FLOW_OUT)
+	CHECK_DEF=tests/cases/rotated_macro.def CHECK_STAGE=floorplan $(CHECK_FLOORPLAN) > $(FLOW_OUT)/check_bad.log 2>&1; \
+		status=$$?; grep -E "^(ok|FAIL|check_floorplan):" $(FLOW_OUT)/check_bad.log; \
+		if [ $$status -eq 1 ] && grep -q "is R180, expected" $(FLOW_OUT)/check_bad.log; then \
+			echo "check_floorplan refuses the rotated macro, as it must"; \
+		else echo "check_floorplan did not refuse tests/cases/rotated_macro.def"; exit 1; fi
+
+# EQUIVALENCE
+# Placed netlist against the RTL, scan_en held at 0 and the scan outputs taken off both.
+# eqcheck refuses links and inputs in its own folder, so it runs in the real path.
+EQ_DIR = $(realpath $(FLOW_OUT))/eqcheck
+EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+
+eqcheck: $(FLOW_OUT)/place.def
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top sched $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --ignore-assertions \
+		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	ODB_FILE=$(ORFS_RESULTS)/3_place.odb VERILOG_FILE=$(EQ_DIR)/in/place.v \
+		$(PNR_EXE) -exit tools/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	cp -r $(FLOW_OUT)/synth/stages $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/place.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'sched'"; echo "verilog_design2_top: 'sched'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; echo "golden_x: dont_care"; echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: ['TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL']"; \
+	  echo "hints: ['in/stages']"; echo "threads: $(FLOW_THREADS)"; echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+		echo "eqcheck exit $$status"; test $$status -eq 0
