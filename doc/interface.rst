@@ -348,7 +348,7 @@ Each request becomes one column command (RD or WR), preceded by a PRE and an ACT
 Every request is issued exactly once. Each channel issues at most one command per cycle.
 
 Requests are accepted in port order.
-Each bank group of each channel has one queue of 32 + WINDOW_DEPTH entries (WINDOW_DEPTH is 4). A request whose queue is full holds the port, so one full queue stalls all traffic behind it.
+Each bank group of each channel has one queue of 32 + WINDOW_DEPTH entries (WINDOW_DEPTH is 3). A request whose queue is full holds the port, so one full queue stalls all traffic behind it.
 The skid buffer behind the port holds 2 more packets. While issue is stopped, exactly 34 + WINDOW_DEPTH requests to one bank group are accepted before ``req_ready`` stays 0.
 
 The picker of each channel chooses among the oldest WINDOW_DEPTH entries of each of the channel's four queues.

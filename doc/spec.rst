@@ -48,7 +48,7 @@ Units
 ``u_chan[c]`` is the per-channel module ``sched_channel``. The SRAMs sit behind the wrapper ``sram_1r1w_32x46``, the clock gates behind ``clock_gate`` and the reset synchronizer is ``reset_sync``.
 
 A queue entry is 46 bits: bank 2, row 15, column 6, ID 12, write 1, QoS 2 and an 8-bit sequence number.
-``WINDOW_DEPTH`` is 4. Values from 2 to 6 are accepted, and the window depth moves the size most.
+``WINDOW_DEPTH`` is 3. Values from 2 to 6 are accepted, and the window depth moves the size most. The first synthesis gave 57,523 cells at a depth of 4 and 50,720 at 3, so we set 3, the depth nearest the planned 50,000 cells (run record 001). The workload's column fill was 96% at both depths.
 
 Request path
 ------------
@@ -225,7 +225,7 @@ Budgets
 At SS the SLVT scan flip-flop's clock to output is 56 to 102 ps and its setup 20 ps (RVT: 92 to 162 and 36). 1,250 ps less 38 ps of uncertainty, 102 ps clock to output, 20 ps setup and the 5% derate leaves about 1,030 ps of logic and wire in SLVT.
 Placed timing with scan flip-flops, clock gates, derate and uncertainty must come within 5% of the period (62 ps) before routing work starts.
 
-The picker loop is about 30 gates: readiness flags, three class masks, a 16-way oldest-first select, a one-hot mux of row and bank, and the next-state logic. At SS that is about 1,570 ps in RVT, 1,165 ps in LVT and 930 ps in SLVT, so the loop cone is SLVT, with under 40 um of wire inside one slice.
+The picker loop is about 30 gates: readiness flags, three class masks, a 12-way oldest-first select (16-way at a depth of 4), a one-hot mux of row and bank, and the next-state logic. At SS that is about 1,570 ps in RVT, 1,165 ps in LVT and 930 ps in SLVT, so the loop cone is SLVT, with under 40 um of wire inside one slice.
 SLVT is capped at 25% of the cells by the package's thermal budget, and is counted on the final netlist. The four loop cones are about 16% of the cells, and the clock tree and gates a few hundred more.
 
 Sign-off

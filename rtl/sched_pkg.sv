@@ -2,7 +2,7 @@
 package sched_pkg;
 
   // SIZES
-  parameter int WINDOW_DEPTH = 4;
+  parameter int WINDOW_DEPTH = 3;
   localparam int CHANNELS = 4;
   localparam int GROUPS = 4;
   localparam int BANKS = 16;
