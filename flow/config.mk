@@ -16,6 +16,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 # DFFHQx4 has no scan twin. The platform's own list is replaced, not added to.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
+# TIMING CORNERS
+# The register file has one typical view, which serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
 # FLOORPLAN
 # The outline follows the synthesized area (flow/outline.tcl) until it is frozen here.
 export DIE_AREA ?=
@@ -44,3 +51,18 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 export OR_SEED = 1
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export CLOCK_GATE_AREA = 250
+# Timing is repaired in the hook, once the SDC has been read again with the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC = $(PROJECT_DIR)/constraints/sched_func.sdc
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export SLEW_MARGIN = 20
+
+# FINISHING
+export GDS_ALLOW_EMPTY = fakeregfile.*

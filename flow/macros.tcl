@@ -54,10 +54,14 @@ set log_top [expr {$y + $macro_height}]
 # north row
 set row_y [snap_down [expr {$core_top - $macro_height}] 0]
 set pair_width [expr {2 * $macro_width + $channel}]
+# Two pairs that abut leave their obstructions on M1 to M3 closer than the
+# spacing rule, which the router flags. A gap of two halos keeps them apart.
+set pair_gap [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
+set row_width [expr {2 * $pair_width + $pair_gap}]
 foreach chan [lsort -integer [dict keys $queues]] {
-  set x [expr {$core_left + $chan * $slice_width + ($slice_width - 2 * $pair_width) / 2.0}]
+  set x [expr {$core_left + $chan * $slice_width + ($slice_width - $row_width) / 2.0}]
   # Keep clear of the log column where the two meet.
-  set overlap [expr {$x + 2 * $pair_width - ($log_left - $::env(MACRO_ROWS_HALO_X))}]
+  set overlap [expr {$x + $row_width - ($log_left - $::env(MACRO_ROWS_HALO_X))}]
   if {$overlap > 0 && $log_top > $row_y - $::env(MACRO_ROWS_HALO_Y)} {
     set x [expr {$x - $overlap}]
   }
@@ -71,7 +75,7 @@ foreach chan [lsort -integer [dict keys $queues]] {
     # Pin channel: a soft blockage keeps global placement out and still lets
     # legalization put pin escapes and hold buffers there.
     set blockage [create_blockage -soft -region [list [expr {$west_x + $macro_width}] $row_y $east_x $core_top]]
-    set x [expr {$east_x + $macro_width}]
+    set x [expr {$east_x + $macro_width + $pair_gap}]
   }
 }
 

@@ -2,9 +2,9 @@ include = "signoff/sched.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/synth/sched.v"
-def = "build/flow/results/final/sched.def"
-gds = "build/flow/results/final/sched.gds"
+synth = "build/flow/synth/sched.v"
+def = "build/flow/final/sched.def"
+gds = "build/flow/final/sched.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,64 @@
+Runs
+====
+
+One row per layout run. Timing is at SS for setup and at the worse of SS and FF for hold, from the flow's own reports (placement estimates up to the tree, global-route estimates at global route, extraction at the end). Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router markers
+     - Area (um2)
+   * - 002 gated branches, depth 4
+     - clock tree
+     - +18.0
+     - 0
+     - +15.0
+     - not routed
+     - not routed
+     - not read
+   * - 003 gate copies, depth 4
+     - clock tree
+     - +27.1
+     - 0
+     - +15.0
+     - not routed
+     - not routed
+     - not read
+   * - 004 copy size, depth 3
+     - detailed route
+     - +63.5 (tree)
+     - 0
+     - +14.9 (tree)
+     - 0
+     - 12
+     - not read
+   * - 005/006 pair gap, depth 3
+     - GDS
+     - +86.7
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 8,773
+   * - 007 sign-off of run 006
+     - timing and layout groups
+     - +101.3
+     - 0
+     - +12.3
+     - 0
+     - 0 (routing passed)
+     - 8,672 (sign-off's count)
+   * - 008 slew margin, depth 3
+     - GDS
+     - +86.9
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 8,774
