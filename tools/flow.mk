@@ -3,29 +3,41 @@
 # content of one of its inputs changes, not its date.
 
 FLOW_OUT ?= build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 PNR_EXE := /usr/local/bin/laypnr
 OPENROAD_VIEWER := openroad
 
 RTL_FILES = $(filter %/sched_pkg.sv,$(wildcard rtl/*.sv)) $(sort $(filter-out %/sched_pkg.sv,$(wildcard rtl/*.sv)))
-FLOW_SCRIPTS = flow/config.mk flow/outline.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOW_SCRIPTS = flow/config.mk flow/parasitics.tcl flow/outline.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl flow/report_place.tcl
+CTS_SCRIPTS = flow/clock_trunk.tcl flow/clock_repair.tcl
+ORFS_LOGS = $(ORFS_WORK)/logs/asap7/sched/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/sched/base
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
 
 ORFS_WORK = $(abspath $(FLOW_OUT))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/sched/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
-	SYNTH_NETLIST_FILES=$(abspath $(FLOW_OUT))/synth/sched.v
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_OUT))/synth/sched.v \
+	CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)" CLOCK_TAP_OPTIONS="$(CLOCK_TAP_OPTIONS)"
+
+# Tree builder limits, laypnr's own options: a slew of 70 ps at the registers (SS),
+# and 40 ps of skew between registers for the tap trees.
+CLOCK_TREE_OPTIONS = -max_slew 70
+CLOCK_TAP_OPTIONS = -max_skew 40
 
 # Content stamps: the file is rewritten only when the sums of its inputs change.
+# Each stage's stamp also holds the one before it, because a rerun of the
+# floorplan empties the flow's work folder and every later stage must follow.
 define stamp
 	@mkdir -p $(dir $@)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place image check_floorplan check_floorplan_bad eqcheck FORCE
+.PHONY: synth floorplan place cts route final views clock_report clock_report_bad image check_floorplan check_floorplan_bad eqcheck FORCE
 FORCE:
 comma := ,
 
@@ -59,7 +71,7 @@ $(FLOW_OUT)/floorplan.def: $(FLOW_OUT)/stamps/floorplan
 floorplan: $(FLOW_OUT)/floorplan.def
 
 # PLACEMENT
-$(FLOW_OUT)/stamps/place: $(FLOW_OUT)/floorplan.def $(PLACE_SCRIPTS) FORCE
+$(FLOW_OUT)/stamps/place: $(FLOW_OUT)/stamps/floorplan $(FLOW_OUT)/floorplan.def $(PLACE_SCRIPTS) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/place.def: $(FLOW_OUT)/stamps/place
@@ -70,6 +82,93 @@ $(FLOW_OUT)/place.def: $(FLOW_OUT)/stamps/place
 	cat $(FLOW_OUT)/sched_place_summary.rpt $(FLOW_OUT)/sched_place_cells.rpt
 
 place: $(FLOW_OUT)/place.def
+
+# CLOCK TREE
+$(FLOW_OUT)/stamps/cts: $(FLOW_OUT)/stamps/place $(FLOW_OUT)/place.def flow/config.mk tools/flow.mk $(CTS_SCRIPTS) constraints/sched_func.sdc FORCE
+	$(stamp)
+
+$(FLOW_OUT)/cts.def: $(FLOW_OUT)/stamps/cts
+	$(ORFS) do-cts
+	ODB_FILE=$(ORFS_RESULTS)/4_cts.odb DEF_FILE=$(abspath $@) $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+	cp $(ORFS_WORK)/reports/asap7/sched/base/4_clock_skew.rpt $(FLOW_OUT)/sched_cts_skew.rpt
+	grep -E "^(Clock trunk|Clock repair):|worst slack|^tns" $(ORFS_WORK)/logs/asap7/sched/base/4_1_cts.log
+
+cts: $(FLOW_OUT)/cts.def
+
+# ROUTING
+# Global route, detailed route on M1 to M7 and filler cells. ASAP7's technology
+# LEF has no antenna rules, so the antenna check finds nothing by construction.
+$(FLOW_OUT)/stamps/route: $(FLOW_OUT)/stamps/cts $(FLOW_OUT)/cts.def FORCE
+	$(stamp)
+
+$(FLOW_OUT)/route.def: $(FLOW_OUT)/stamps/route
+	$(ORFS) do-route
+	ODB_FILE=$(ORFS_RESULTS)/5_route.odb DEF_FILE=$(abspath $@) $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+	grep -hE "GRT-0096|overflow|worst slack|^tns" $(ORFS_LOGS)/5_1_grt.log | tail -8
+	grep -hE "DRT-0199|Number of violations|violations" $(ORFS_LOGS)/5_2_route.log | tail -4
+
+route: $(FLOW_OUT)/route.def
+
+# FINISHING
+# GDS, final DEF, netlist and SDC from the flow, SPEF for each corner.
+FINAL = $(FLOW_OUT)/final
+
+$(FLOW_OUT)/stamps/final: $(FLOW_OUT)/stamps/route $(FLOW_OUT)/route.def flow/spef.tcl FORCE
+	$(stamp)
+
+$(FINAL)/sched.def: $(FLOW_OUT)/stamps/final
+	$(ORFS) do-finish do-gds
+	rm -rf $(FINAL) && mkdir -p $(FINAL)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL)/sched.def.new
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL)/sched.gds
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL)/sched.v
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL)/sched.sdc
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL)/sched.odb
+	SPEF_ODB=$(ORFS_RESULTS)/6_final.odb SPEF_DIR=$(abspath $(FINAL)) PLATFORM_DIR=$(KIT_DIR) \
+		$(PNR_EXE) -exit flow/spef.tcl > $(FINAL)/spef.log 2>&1 || { tail -20 $(FINAL)/spef.log; exit 1; }
+	mv $(FINAL)/sched.def.new $@
+
+final: $(FINAL)/sched.def
+
+# HAND-OFF VIEWS
+# Each Liberty model is written in a session of its own, from an SDC without
+# set_driving_cell.
+VIEWS = $(FLOW_OUT)/views
+
+$(VIEWS)/sched.lef: $(FINAL)/sched.def flow/views.tcl constraints/sched_func.sdc
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	grep -v "^set_driving_cell" constraints/sched_func.sdc > $(VIEWS)/sched_views.sdc
+	cp $(FINAL)/sched.v $(FINAL)/sched.gds $(VIEWS)/
+	for corner in ss tt ff; do cp $(FINAL)/sched_$$corner.spef $(VIEWS)/; done
+	for corner in SS FF TT; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS)) VIEW_ODB=$(abspath $(FINAL))/sched.odb \
+		VIEW_SDC=$(abspath $(VIEWS))/sched_views.sdc PLATFORM_DIR=$(KIT_DIR) \
+			$(PNR_EXE) -exit flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(VIEWS)
+
+views: $(VIEWS)/sched.lef
+
+# CLOCK REPORT
+# Insertion delay and skew at SS, TT and FF on the final layout. The bad case
+# tightens the limits and must be refused.
+CLOCK_REPORT = CLOCK_DEF=$(FINAL)/sched.def CLOCK_SDC=constraints/sched_func.sdc PLATFORM_DIR=$(KIT_DIR) \
+	CLOCK_SPEF_SS=$(FINAL)/sched_ss.spef CLOCK_SPEF_TT=$(FINAL)/sched_tt.spef CLOCK_SPEF_FF=$(FINAL)/sched_ff.spef \
+	$(OPENROAD_VIEWER) -exit scripts/clock_report.tcl
+
+clock_report: $(FINAL)/sched.def
+	$(CLOCK_REPORT) > $(FLOW_OUT)/clock_report.log 2>&1; status=$$?; \
+		grep -E "^(corner|SS|TT|FF|FAIL|clock_report|note)" $(FLOW_OUT)/clock_report.log; \
+		test $$status -eq 0 && grep -q "^clock_report: .* meets" $(FLOW_OUT)/clock_report.log
+
+clock_report_bad: $(FINAL)/sched.def
+	set -a && . tests/cases/clock_tight_limits.env && set +a && \
+		$(CLOCK_REPORT) > $(FLOW_OUT)/clock_report_bad.log 2>&1; status=$$?; \
+		grep -E "^(FAIL|clock_report)" $(FLOW_OUT)/clock_report_bad.log; \
+		if [ $$status -eq 1 ] && grep -q "^FAIL: skew at" $(FLOW_OUT)/clock_report_bad.log; then \
+			echo "clock_report refuses the tightened limits, as it must"; \
+		else echo "clock_report did not refuse tests/cases/clock_tight_limits.env"; exit 1; fi
 
 # LAYOUT PICTURE
 $(FLOW_OUT)/place.png: $(FLOW_OUT)/place.def flow/image.tcl
