@@ -118,3 +118,33 @@ Second review
      - serious
      - RD and WR carry the 12-bit ID on the DFI port, and the PHY fetches write data by ID.
      - scoreboard (ID checked on every RD and WR)
+
+Found during design
+-------------------
+
+These cases were found by the protocol model and by writing the RTL, after both reviews. The specification carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A reset while a change out of PAM3 low power is pending: at release ``pm_mode`` selects NRZ normal, and the refresh hold's PRE comes 29 cycles after the last WR issued before the reset, against the 30 that the device still needs in its old state.
+     - serious
+     - ``rst_n`` is held low for at least 64 cycles and at least the longest tRC or WL + BL + tWR of any table in use, so every command before the reset has aged out at release.
+     - protocol model variant ``protocol_with_reset_before_ack``; ``reset``
+   * - D2
+     - A reset while the power manager switches the device (``pm_ack`` at 1): ``pm_req`` is still 1 at release, so the block runs a refresh hold and sends PREs during the switch.
+     - serious
+     - The power manager must not reset the block while ``pm_ack`` is 1 (Integration).
+     - protocol model variant ``protocol_with_reset_in_switch``
+   * - D3
+     - A configuration write to the active table waited for ``pm_idle``, which can't rise while the write itself sits in the decoder, so the port locked up.
+     - serious
+     - The write waits for empty queues, no burst in flight and no mode change.
+     - ``config`` (write to the active table under traffic)

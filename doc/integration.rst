@@ -16,7 +16,8 @@ Placement at the top
 Reset
 -----
 
-``rst_n`` is asynchronous and is synchronized as data. The clock must run while it is low, for at least four edges. Reset does not reset the device: after release the block precharges each bank before its first ACT.
+``rst_n`` is asynchronous and is synchronized as data. The clock must run while it is low, for at least 64 edges and at least the longest tRC or WL + BL + tWR of any table in use before the reset. Reset does not reset the device: after release the block precharges each bank before its first ACT, and the reset length keeps those first commands clear of the last ones before it.
+The power manager must not reset the block while ``pm_ack`` is 1, since it may be switching the device then.
 No notice is sent for reads issued before a reset, so the data path must discard what it was waiting for when it resets the block.
 
 Mode changes

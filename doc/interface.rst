@@ -82,7 +82,8 @@ Reset
 ``rst_n`` passes through two flip-flops without asynchronous clear, and every other register of the block is reset synchronously from their output.
 If ``rst_n`` is first sampled low at edge E, the synchronizer output falls at edge E+1 and the registers are reset from edge E+2.
 If ``rst_n`` is first sampled high at edge E, the synchronizer output rises at edge E+1 and the registers run from edge E+2 (the release).
-``rst_n`` must stay low for at least four edges with ``clk`` running.
+``rst_n`` must stay low for at least 64 edges with ``clk`` running, and at least as long as the longest rule (tRC, or WL + BL + tWR) of any table used before the reset. The block forgets the commands it issued before the reset and times its first commands after it against the table that ``pm_mode`` selects, so the reset length is what keeps those first commands legal against the last ones before it, whatever table the device was in. 64 cycles cover every reset table.
+``rst_n`` must not be asserted while ``pm_ack`` is 1, because the power manager may then be switching the device, and a refresh hold after the release would send commands during the switch.
 
 While the synchronizer output is 0:
 
@@ -436,7 +437,7 @@ Read data occupies cycles T + RL to T + RL + 3 and write data T + WL to T + WL +
 Mode changes and refresh hold
 -----------------------------
 
-The power manager raises ``pm_req`` with ``pm_mode`` stable and waits for ``pm_ack``. The fence acts on the level of ``pm_req`` while ``pm_ack`` is 0.
+The power manager raises ``pm_req`` with ``pm_mode`` stable and holds both until ``pm_ack`` rises. The fence acts on the level of ``pm_req`` while ``pm_ack`` is 0.
 
 1. Issue stops on every channel. No command appears on any DFI port from the fourth cycle after the one in which ``pm_req`` is first sampled 1, until ``pm_ack`` has fallen.
 2. What follows depends on ``pm_mode`` against the active state:
