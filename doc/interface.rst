@@ -288,7 +288,7 @@ The least value of 4 for tCCD_S and tCCD_L is the burst length, and the least va
 Mode register reset values: urgency bound 255 for QoS 0, 128 for QoS 1, 64 for QoS 2 and 16 for QoS 3.
 
 Every burst occupies the channel's data bus for BL = 4 cycles.
-The reset tables keep every burst apart on the data bus. A configured table must satisfy tRTW > RL + BL - WL for the same, and the block doesn't check this.
+The reset tables keep every burst apart on the data bus. A configured table must satisfy tRTW > RL + BL - WL for the same, and tRAS at least tRCD, or two urgent misses on one bank can take it from each other for ever. The block checks neither.
 
 A configuration write takes effect when it leaves the decoder, in port order with the requests around it.
 A write to the active table, to the table that a mode change in progress will make active, or to the table that the last swap left while bursts issued before that swap are in flight, is held in the decoder until every queue is empty, no burst is in flight and no mode change is in progress. Requests behind it wait, and the port stalls once the skid buffer is full.
@@ -353,7 +353,7 @@ Each bank group of each channel has one queue of 32 + WINDOW_DEPTH entries (WIND
 The skid buffer behind the port holds 2 more packets. While issue is stopped, exactly 34 + WINDOW_DEPTH requests to one bank group are accepted before ``req_ready`` stays 0.
 
 The picker of each channel chooses among the oldest WINDOW_DEPTH entries of each of the channel's four queues.
-An entry is ready when its next command meets every timing rule below. Among ready entries the picker takes, in this order: an urgent entry (one that has waited in its window for at least its QoS bound), a column command to an open row, then an ACT or PRE. Within a class the oldest entry wins.
+An entry is ready when its next command meets every timing rule below. Among ready entries the picker takes, in this order: an urgent entry (one that has waited in its window for at least its QoS bound), a column command to an open row, then an ACT or PRE. Within a class the oldest entry wins. An entry is ready from the first cycle that its rules allow, so on a channel with nothing else to do a command issues at exactly the least distance of its rules.
 A PRE is not ready while any window entry that is not itself blocked by the same-address rule hits the open row of that bank, unless the PRE is for an urgent entry (an urgent miss on that bank).
 An entry takes its QoS bound from the mode registers when it enters its window.
 
@@ -457,7 +457,7 @@ All other timers compare the cycles since their command against the new table.
 
 After a refresh hold every bank is closed, so each bank's next command is an ACT, no earlier than tRP after its PRE.
 
-``pm_idle`` is 1 only while no packet is in the skid buffer, decoder or queues and no burst is in flight. It is 0 from the second cycle after a request is accepted until that request's burst has ended, and it rises within 4 cycles once these conditions hold.
+``pm_idle`` is 1 only while no packet is in the skid buffer, decoder or queues and no burst is in flight. It is 0 from the second cycle after a request is accepted until that request's burst has ended, and it rises within 4 cycles once these conditions hold (within 10 cycles when a held configuration write has just left the decoder).
 
 Ordering
 --------
@@ -489,5 +489,5 @@ Where requests meet on one address or resource, the outcome is as follows.
 Scan
 ----
 
-While ``scan_en`` is 1, every ``dfiC_cmd`` is NOP and ``ntcC_valid``, ``req_ready`` and ``pm_ack`` are 0, so shifting reaches neither the PHY nor the data path.
+While ``scan_en`` is 1, every ``dfiC_cmd`` is NOP and ``ntcC_valid``, ``req_ready``, ``pm_ack`` and ``pm_idle`` are 0, so shifting reaches neither the PHY nor the data path.
 After shifting, the block must be reset before functional traffic.

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Runs each CI step, keeps going after a failure, and closes with the count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -25 "build/ci/$name.log"
+  fi
+}
+
+# The sign-off command prints its verdict last. PARTIAL is the best verdict with --only or --early.
+signoff_step() {
+  local log=$1
+  shift
+  "$@" | tee "$log"
+  local status=${PIPESTATUS[0]}
+  test "$status" -eq 0 && grep -q "^SIGNOFF PARTIAL" "$log"
+}
+
+step function signoff_step build/ci/function_verdict.log make function
+step place make place
+step floorplan make check_floorplan
+step floorplan_bad make check_floorplan_bad
+step early signoff_step build/ci/early_verdict.log make early
+step eqcheck make eqcheck
+step model_test make model-test
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
