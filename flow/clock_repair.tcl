@@ -73,6 +73,18 @@ report_clock_skew -hold -digits 1 >> $::env(REPORTS_DIR)/4_clock_skew.rpt
 # REPAIR
 repair_timing_helper -setup
 
+# SCAN ENABLE SLEW
+# Functional mode holds scan_en by case analysis, and the estimator then gives
+# the held nets no wire at all, so no repair sees their slew. The gate copies
+# load those nets after the placement repair, and the setup repair above is free
+# to downsize their drivers (an INVx4 with 11 loads became an INVx1). The case
+# is taken off for one repair after it and set again. Hold repair, which comes
+# next, leaves these nets alone.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+
 # The delay cells (HB*xp67) are barred by the platform's *xp* pattern. Hold repair
 # needs them, since each macro input wants about 50 ps.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

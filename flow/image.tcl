@@ -8,11 +8,17 @@ foreach flavour {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_2
 read_lef $platform/lef/fakeregfile_32x46.lef
 read_def $::env(IMAGE_DEF)
 
+# IMAGE_GRID shows the supply straps on M8 and M9 in place of the clock.
+set hidden {M1 M2 M3 M4 M5 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad}
+set grid [expr {[info exists ::env(IMAGE_GRID)] && $::env(IMAGE_GRID)}]
+if {$grid} { set hidden {M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} }
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
-lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+if {!$grid} {
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
 lappend options -display_option {Nets/Signal false} -display_option {Instances/Physical/Fill\ cell false}
 
 set resolution 0.1

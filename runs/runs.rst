@@ -62,3 +62,27 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0
      - 8,774
+   * - 009/010 grid and scan enable, first layout
+     - GDS
+     - +83.7
+     - 0
+     - +5.5
+     - 1
+     - 0
+     - not read
+   * - 011 stack cuts and scan enable repair after setup
+     - GDS
+     - +108.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 8,766
+   * - 012 sign-off of run 011
+     - timing, layout and deck groups
+     - +119.1
+     - 0
+     - +10.5
+     - 0
+     - 0 (routing passed)
+     - 8,664 (sign-off's count)
