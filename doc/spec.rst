@@ -182,7 +182,29 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle fixed at RTL freeze from the measured standard-cell area and the LEF macro area at 54% utilization.
-At 50,000 cells the standard cells take about 6,000 um2 (scan flip-flop 0.36 um2, average logic cell 0.075 um2) and the macros 2,042 um2, so the core is about 14,900 um2, a die of about 173 by 86 um.
+The plan's estimate was about 6,000 um2 of standard cells at 50,000 cells and a die of about 173 by 86 um. The measured figures at RTL freeze are larger:
+
+.. list-table:: Outline at RTL freeze (synthesis of the frozen RTL, window depth 3)
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 50,700 standard cells, before scan
+     - 7,387.8
+   * - 20 macros by their LEF (6.08 x 16.8 um)
+     - 2,042.9
+   * - the same with halos of 1.0 by 1.08 um
+     - 3,063.9
+   * - 8 pin channels of 6.024 by 16.8 um, kept free of logic
+     - 809.6
+   * - core needed at 54% (cells, macros with halos and channels)
+     - 20,854.3
+   * - core, 376 rows of 0.27 um
+     - 205.74 x 101.52 = 20,886.7
+   * - die, with a 1.35 um margin
+     - 208.44 x 104.22
+
+We count the halos and the pin channels as blocked area, since no standard cell may be placed there. By cells and LEF macro area alone the starting utilization is 45%, and sign-off measures 51.7% on the final layout, after scan, the clock tree and repair (run record 012).
 
 - Four channel slices lie side by side, channel 0 at the west and channel 3 at the east, each with its DFI pins on the south edge below it.
 - The 16 queue macros line the north edge, four above each slice, flush with the core edge. They stand in facing pairs (one mirrored about the Y axis, with a 6 um pin channel), so 8 pairs take 8 x (2 x 6.08 + 6) = 145 um of the width. The pin channel holds only the pin escapes and the hold buffers. Each slice's windows sit in a band about 12 um tall under its macro row.
@@ -227,6 +249,11 @@ Placed timing with scan flip-flops, clock gates, derate and uncertainty must com
 
 The picker loop is about 30 gates: readiness flags, three class masks, a 12-way oldest-first select (16-way at a depth of 4), a one-hot mux of row and bank, and the next-state logic. At SS that is about 1,570 ps in RVT, 1,165 ps in LVT and 930 ps in SLVT, so the loop cone is SLVT, with under 40 um of wire inside one slice.
 SLVT is capped at 25% of the cells by the package's thermal budget, and is counted on the final netlist. The four loop cones are about 16% of the cells, and the clock tree and gates a few hundred more.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 40ba5c2 (window depth 3), and the outline above is fixed in the flow's settings. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 Sign-off
 --------

@@ -24,9 +24,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # FLOORPLAN
-# The outline follows the synthesized area (flow/outline.tcl) until it is frozen here.
-export DIE_AREA ?=
-export CORE_AREA ?=
+# Frozen at RTL freeze from the synthesized area (flow/outline.tcl prints the derivation).
+export DIE_AREA ?= 0 0 208.440 104.220
+export CORE_AREA ?= 1.350 1.350 207.090 102.870
 export CORE_UTILIZATION_TARGET = 54
 export CORE_MARGIN = 1.35
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
