@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/sched.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench function early ci
+.PHONY: all bench function early ci signoff
 all: place
 
 include tools/flow.mk
@@ -25,3 +25,20 @@ early: build/flow/place.def
 # CONTINUOUS INTEGRATION
 ci:
 	bash .ci/checks.sh
+
+# SIGN-OFF
+# Rebuilds the layout and the hand-off views, runs the whole sign-off, then the project's
+# own checks on the final netlist. Every step runs, and the target fails if any of them did.
+OWN_CHECKS = clock_report clock_report_bad check_floorplan check_floorplan_bad \
+	scan_shift scan_shift_bad xprop xprop_bad slvt_share slvt_share_bad
+
+signoff: final views
+	mkdir -p build/signoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sched -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/sched.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check SCAN_NETLIST=build/flow/final/sched.v SLVT_DESIGN=build/flow/final/sched.v \
+			> build/signoff/$$check.log 2>&1 && echo "PASS  $$check" || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status
