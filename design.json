@@ -35,6 +35,7 @@
       "tb/sched_dfi_checker.sv",
       "tb/sched_notice_checker.sv",
       "tb/sched_scoreboard.sv",
+      "tb/sched_policy_checker.sv",
       "tb/sched_tb.sv",
       "rtl/sim/fakeregfile_32x46.v",
       "rtl/sim/ICGx4_ASAP7_75t_SL.v"
@@ -52,7 +53,8 @@
       "+test=fence",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=policy"
     ],
     "timescale": "1ns/1ps"
   },

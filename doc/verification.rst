@@ -12,6 +12,7 @@ Every run carries the same checkers, so every rule is checked under every stimul
 - a notice checker: one notice per RD in cycle T + RL, with its ID and bank, in order, and ``ntc_data`` at 0 when its valid bit is 0;
 - a scoreboard: every accepted read and write is issued exactly once with its ID, bank, row and column, commands to one address issue in port order, and nothing is issued that was not requested;
 - port rules: outputs quiet during reset and while ``scan_en`` is 1, no command while issue is stopped by a mode change or while ``pm_ack`` is 1, the sequence-span bound and the ``pm_idle`` rule.
+- a picker policy checker, which models each queue's window from the pins as its WINDOW_DEPTH oldest unissued requests and flags a PRE while a non-blocked hit waits on the bank, a command chosen over a certainly ready entry of a higher class or an older one of the same class, an idle cycle with such an entry ready, and a column command for an entry outside the window. It allows the slack stated in the bench (8 cycles for an entry to reach the picker), and is off during mode changes, after configuration packets until ``pm_idle`` rises, and near full queues.
 
 Runs
 ----
@@ -39,6 +40,8 @@ Runs
      - Reset in mid-traffic and mid-fence, an access in the first cycle after release, and a scan enable pulse.
    * - ``random``
      - Random mixes with two seeds.
+   * - ``policy``
+     - Directed picker cases on every channel: a miss behind row hits that must turn urgent at its QoS bound, a plain miss held back by a waiting hit while an urgent miss takes another bank of the group, a RD at exactly tRCD among ACTs to other banks, and two entries that enter the windows of two queues in one cycle.
 
 Sustained workload
 ------------------
@@ -51,3 +54,17 @@ The workload defines the throughput figure. The NoC offers a request in every cy
 
 The column fill is the number of RD and WR commands on the four channels from the cycle the first workload request is accepted to the cycle the last is accepted, divided by the slots that the active table allows in that window (4 x cycles / tCCD_S).
 The specification's limit is 85%.
+
+Mutation and coverage
+---------------------
+
+The whole sign-off run 013 drew 30 mutants over all modules and 20 in control logic, and the bench then caught 26 and 17 of them (bars 26 and 14), with coverage above 90% of lines and branches. Its survivors were answered with the policy checker and the ``policy`` run, and a run of the function checks afterwards caught 29 of 30 and 20 of 20, with 100% of lines and 99.1% of branches covered.
+
+The one survivor left shortens the fence's settling wait after ``pm_req`` by one cycle. Its only effect at the pins is that ``pm_ack`` rises one cycle earlier, which the interface leaves free, and commands stop more than 10 cycles before either acknowledge. We keep no check on the acknowledge latency, since it would be tuned to the RTL rather than to the specification.
+
+Readings the bench makes
+------------------------
+
+- The policy checker waits 8 cycles for an entry to reach the picker after it enters its window, and takes urgency as possible or certain within the QoS bound's range, so a picker that ignored a new entry for up to 3 cycles would pass.
+- Mutants 7 (age of two same-cycle window entries) and 14 (an urgent miss freeing another bank's PRE) are caught only in rounds of the directed cases whose timing lines the fault up.
+- The bench has no model of the picker's exact choices beyond these rules, and liveness is checked by time-outs of 20,000 cycles.
