@@ -288,7 +288,7 @@ The least value of 4 for tCCD_S and tCCD_L is the burst length, and the least va
 Mode register reset values: urgency bound 255 for QoS 0, 128 for QoS 1, 64 for QoS 2 and 16 for QoS 3.
 
 Every burst occupies the channel's data bus for BL = 4 cycles.
-The reset tables keep every burst apart on the data bus. A configured table must satisfy tRTW > RL + BL - WL for the same, and tRAS at least tRCD, or two urgent misses on one bank can take it from each other for ever. The block checks neither.
+The reset tables keep every burst apart on the data bus. A configured table must satisfy tRTW > RL + BL - WL for the same, and tRAS at least tRCD, or two urgent misses on one bank can take it from each other for ever. Each L value (tRRD_L, tCCD_L, tWTR_L) must be at least its S value, as in every device: within a bank group the block waits for the larger of the two. The block checks none of these.
 
 A configuration write takes effect when it leaves the decoder, in port order with the requests around it.
 A write to the active table, to the table that a mode change in progress will make active, or to the table that the last swap left while bursts issued before that swap are in flight, is held in the decoder until every queue is empty, no burst is in flight and no mode change is in progress. Requests behind it wait, and the port stalls once the skid buffer is full.
@@ -354,7 +354,8 @@ The skid buffer behind the port holds 2 more packets. While issue is stopped, ex
 
 The picker of each channel chooses among the oldest WINDOW_DEPTH entries of each of the channel's four queues.
 An entry is ready when its next command meets every timing rule below. Among ready entries the picker takes, in this order: an urgent entry (one that has waited in its window for at least its QoS bound), a column command to an open row, then an ACT or PRE. Within a class the oldest entry wins. An entry is ready from the first cycle that its rules allow, so on a channel with nothing else to do a command issues at exactly the least distance of its rules.
-A PRE is not ready while any window entry that is not itself blocked by the same-address rule hits the open row of that bank, unless the PRE is for an urgent entry (an urgent miss on that bank).
+An entry is blocked while an older entry of its window has the same bank, row and column, and none of its commands (ACT, PRE or column command) is ready until that entry has issued.
+A PRE is not ready while any window entry that is not itself blocked hits the open row of that bank, unless the PRE is for an urgent entry (an urgent miss on that bank).
 An entry takes its QoS bound from the mode registers when it enters its window.
 
 The decoder gives each request an 8-bit sequence number per channel for the age compare. It holds the port while the request at its head targets a channel whose next sequence number is 127 or more ahead of that channel's oldest queued entry.
@@ -365,6 +366,7 @@ Latency
 
 A request accepted in cycle A to an idle channel, whose first command meets its timing rules at once, has that command on its DFI port in cycle A + 5.
 The specification's limit is 6 cycles. The path is: skid buffer, decode and broadcast to the channel, window insert, registered readiness, and the picker into the DFI output register.
+The figure holds when no configuration packet is ahead of the request. A write to a timing table occupies the decoder for 3 cycles, so that the channels' copies of the table are updated before the next request is decoded.
 
 Timing rules
 ------------
