@@ -86,3 +86,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 8,664 (sign-off's count)
+   * - 013 whole sign-off, clean checkout
+     - GDS and whole sign-off (PASS on the second run)
+     - +119.1
+     - 0
+     - +10.5
+     - 0
+     - 0 (routing passed)
+     - 8,664 (sign-off's count)

@@ -1,0 +1,16 @@
+name,figure,value
+sched,bench_column_fill_pct,96
+sched,bench_idle_latency_cycles,5
+sched,cell_area_um2,8664.05
+sched,core_area_um2,20886.7
+sched,die_area_um2,21723.6
+sched,excepted_endpoints,2
+sched,exceptions,5
+sched,hold_slack_ns,0.010458
+sched,max_delays_ns,1.25
+sched,period_ns,1.25
+sched,power_mw,133.751
+sched,setup_slack_ns,0.119097
+sched,synth_cells,50700
+sched,timed_endpoints,46186
+sched,wire_length_um,357716
