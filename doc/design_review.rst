@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work, by working concrete cases through it. Each finding below held for the plan, and the specification carries its fix. The last column names the testbench run (``+test=NAME``), model or flow run that covers it.
+Two reviews of the plan worked concrete cases through it against the requirements before the RTL was written. Each finding below held for the plan, and the specification carries its fix. The last column names the testbench run (``+test=NAME``), model or flow run that covers it.
 
 First review
 ------------

@@ -1,7 +1,7 @@
 Verification plan
 =================
 
-The block is verified at its pins by one self-checking testbench, ``sched_tb``, written from the interface document alone. It runs in Verilator, as the sign-off command runs it, and in the simulator's four-state mode for the reset check.
+The block is tested at its pins by one self-checking testbench, ``sched_tb``, written from the interface document alone. It runs in Verilator, as the sign-off command runs it, and in the simulator's four-state mode for the reset check.
 
 Checkers
 --------
