@@ -94,3 +94,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 8,664 (sign-off's count)
+   * - 014 whole sign-off of commit c32fe7d
+     - whole sign-off on the layout of 013 (PASS)
+     - +119.1
+     - 0
+     - +10.5
+     - 0
+     - 0 (routing passed)
+     - 8,664 (sign-off's count)
