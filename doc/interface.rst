@@ -453,11 +453,39 @@ The power manager raises ``pm_req`` with ``pm_mode`` stable and holds both until
 5. The power manager lowers ``pm_req``. ``pm_ack`` falls in the next cycle, and issue resumes from the cycle after that, against the new table.
 
 Reads issued before a swap keep the due cycle that they were issued with, so their notices are unchanged.
-After a re-time, each RD or WR is held until its data starts after the last burst issued before the swap has ended, and a RD also until tWTR_L of the old table has passed after the end of the last write burst issued before the swap.
+After a re-time, each RD or WR is held until its data starts after the last burst issued before the swap has ended, and a RD also until the re-time's write-to-read turnaround has passed after the end of the last write burst issued before the swap (see Write-to-read turnaround across a re-time).
 After any swap, each PRE is held until the last write burst issued before the swap has ended plus the larger of the old and the new tWR.
 All other timers compare the cycles since their command against the new table.
 
 After a refresh hold every bank is closed, so each bank's next command is an ACT, no earlier than tRP after its PRE.
+
+Write-to-read turnaround across a re-time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory vendor's erratum for the PAM3-to-NRZ switch says that a write burst in flight at the switch needs the longer of the old and the new table's write-to-read turnaround.
+The ECO revision of this block applies that rule, and the frozen design does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - A RD after a re-time is held until, after the end of the last write burst issued before the swap, this many cycles have passed
+   * - Frozen design
+     - tWTR_L of the old table
+   * - ECO revision
+     - the larger of tWTR_L of the old table and tWTR_L of the new table
+
+The end of that write burst is counted with the old table's WL, since the burst was issued under it (T + WL + BL for a WR in cycle T).
+The hold applies to a RD to any bank group, so it compares the L values only. Every table has each L value at least its S value, so the larger tWTR_L also covers both S values.
+
+The revision applies to every re-time, in both directions.
+The erratum names only PAM3 to NRZ, but the NRZ-to-PAM3 switch is handled the same way, because it costs a few cycles at a rare event and the fence then needs no test of the direction.
+A drain is not affected, since it waits until no burst is in flight.
+
+Once a write issues after the swap, a RD must meet both rules, and the later one binds:
+the hold above for the last write issued before the swap, and WL + BL + tWTR_L (same bank group) or WL + BL + tWTR_S (other bank group) of the new table after the new write.
+
+Only RDs are held by the revision. WR, ACT and PRE keep the rules above, and notices keep their due cycles.
 
 ``pm_idle`` is 1 only while no packet is in the skid buffer, decoder or queues and no burst is in flight. It is 0 from the second cycle after a request is accepted until that request's burst has ended, and it rises within 4 cycles once these conditions hold (within 10 cycles when a held configuration write has just left the decoder).
 
