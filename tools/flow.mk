@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route final views clock_report clock_report_bad image check_floorplan check_floorplan_bad eqcheck FORCE
+.PHONY: synth floorplan place cts route final views clock_report clock_report_bad image check_floorplan check_floorplan_bad equivalence FORCE
 FORCE:
 comma := ,
 
@@ -202,11 +202,11 @@ check_floorplan_bad:
 # EQUIVALENCE
 # Placed netlist against the RTL, scan_en held at 0 and the scan outputs taken off both.
 # eqcheck refuses links and inputs in its own folder, so it runs in the real path.
-EQ_DIR = $(realpath $(FLOW_OUT))/eqcheck
+EQ_DIR = $(realpath $(FLOW_OUT))/equivalence
 EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
 
-eqcheck: $(FLOW_OUT)/place.def
+equivalence: $(FLOW_OUT)/place.def
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top sched $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --ignore-assertions \
 		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
