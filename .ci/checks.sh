@@ -34,7 +34,7 @@ step place make place
 step floorplan make check_floorplan
 step floorplan_bad make check_floorplan_bad
 step early signoff_step build/ci/early_verdict.log make early
-step eqcheck make eqcheck
+step equivalence make equivalence
 step model_test make model-test
 
 echo "$passed passed, $failed failed"
