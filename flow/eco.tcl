@@ -1,0 +1,211 @@
+# FUNCTIONAL ECO ON THE ROUTED DATABASE
+# Inputs from the environment: PLATFORM_DIR, ECO_START (routed .odb), ECO_EDITS (edits
+# written by scripts/eco_patch.py), ECO_SDC, ECO_OUT (folder for the results).
+set platform $::env(PLATFORM_DIR)
+set out $::env(ECO_OUT)
+
+# CORNERS
+define_corners slow fast
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty -corner slow [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]] 0]
+    read_liberty -corner fast [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*]] 0]
+  }
+}
+read_liberty -corner slow $platform/lib/NLDM/fakeregfile_32x46.lib
+read_liberty -corner fast $platform/lib/NLDM/fakeregfile_32x46.lib
+
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/parasitics.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set start_insts [llength [$block getInsts]]
+set start_nets [llength [$block getNets]]
+
+# EDIT COMMANDS
+# Every net whose pins change is kept, so that its wires can be taken off before routing.
+set touched {}
+set new_insts {}
+
+proc eco_create_net {name} {
+  odb::dbNet_create $::block $name
+}
+
+proc eco_net {name} {
+  $::block findNet $name
+}
+
+proc eco_port_net {name} {
+  [$::block findBTerm $name] getNet
+}
+
+proc eco_pin_net {inst pin} {
+  set net [[[$::block findInst $inst] findITerm $pin] getNet]
+  if {$net eq "NULL"} { error "eco: $inst/$pin has no net" }
+  return $net
+}
+
+proc eco_create_cell {name master} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  lappend ::new_insts $inst
+}
+
+proc eco_connect {inst pin net} {
+  set iterm [[$::block findInst $inst] findITerm $pin]
+  $iterm connect $net
+  lappend ::touched [$net getName]
+}
+
+proc eco_rewire {inst pin net} {
+  set iterm [[$::block findInst $inst] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::touched [$old getName]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend ::touched [$net getName]
+}
+
+proc eco_remove_cell {name} {
+  set inst [$::block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { lappend ::touched [$net getName] }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# INCREMENTAL ROUTING
+# The same layers and adjustment as the flow's global route.
+set_routing_layers -signal M2-M7
+set_routing_layers -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+source $::env(ECO_EDITS)
+puts "eco: [llength $new_insts] cells created"
+
+# Nets left without pins by the removed gates go with their wires.
+set removed_nets 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr removed_nets
+  }
+}
+puts "eco: $removed_nets nets without pins removed"
+
+# PLACEMENT
+# Each new cell starts at the centre of the placed cells it connects to. Cells that
+# connect only to new ones follow in later passes.
+proc placed_neighbours {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+      set box [$neighbour getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $points
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $new_insts {
+    if {[$inst isPlaced]} continue
+    set points [placed_neighbours $inst]
+    if {![llength $points]} continue
+    set x [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]]
+    set y [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]]
+    $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $new_insts {
+  if {![$inst isPlaced]} { error "eco: [$inst getName] connects to no placed cell" }
+}
+
+# Filler cells give way in a small window around each new cell (the cell's width and
+# 1 um on each side, in its own row and the next), so that the rest stays as it was.
+set units [$block getDbUnitsPerMicron]
+set margin_x [expr {int(1.0 * $units)}]
+set margin_y [expr {int(0.3 * $units)}]
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} { lappend fillers $inst }
+}
+set freed 0
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin_x}]
+  set x1 [expr {[$box xMax] + $margin_x}]
+  set y0 [expr {[$box yMin] - $margin_y}]
+  set y1 [expr {[$box yMax] + $margin_y}]
+  set remaining {}
+  foreach filler $fillers {
+    set other [$filler getBBox]
+    if {[$other xMax] <= $x0 || [$other xMin] >= $x1 || [$other yMax] <= $y0 || [$other yMin] >= $y1} {
+      lappend remaining $filler
+      continue
+    }
+    odb::dbInst_destroy $filler
+    incr freed
+  }
+  set fillers $remaining
+}
+puts "eco: $freed filler cells removed"
+
+# Only new cells move: every other cell is locked while the new ones are legalized.
+proc legalize_new {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::new_insts $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+}
+legalize_new
+
+# ROUTING
+# Wires of every net whose pins changed are taken off, and the router joins them again.
+global_connect
+set rerouted 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: wires of $rerouted nets taken off"
+global_route -end_incremental
+detailed_route -output_drc $out/eco_route_drc.rpt -or_seed 1 -verbose 1
+
+# FILL
+set fill_cells {}
+foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  foreach flavour {R L SL} { lappend fill_cells ${name}_ASAP7_75t_$flavour }
+}
+filler_placement -prefix ECO_FILLER_ $fill_cells
+global_connect
+check_placement
+
+# RESULTS
+puts "eco: instances $start_insts before, [llength [$block getInsts]] after"
+puts "eco: nets $start_nets before, [llength [$block getNets]] after"
+write_db $out/eco_route.odb
+write_def $out/eco_route.def
