@@ -1,0 +1,84 @@
+# The ECO on the frozen routed database: synthesis of the patched RTL (gatesyn), the
+# netlist patch, its placement and routing (laypnr, flow/eco.tcl) and the finishing
+# steps of the flow. The frozen layout is the start and is never rebuilt here.
+
+ECO_FLOW = $(ECO_OUT)/flow
+ECO_FINAL = $(ECO_OUT)/final
+# The patched sources exist only once their rule has run, so the list is taken in the shell.
+ECO_RTL = $$(ls $(ECO_SRC)/rtl/sched_pkg.sv; ls $(ECO_SRC)/rtl/*.sv | grep -v /sched_pkg.sv | sort)
+ECO_ORFS_WORK = $(abspath $(ECO_OUT))/orfs
+ECO_ORFS_RESULTS = $(ECO_ORFS_WORK)/results/asap7/sched/base
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_ORFS_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
+SS_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(firstword $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
+	$(KIT_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# The RTL change assigns u_fence.holds[39:30] (the rd_after_wr field). Random responses
+# find most of those bits, and the pattern names the rest.
+ECO_TAKE = u_fence\.holds\[3[0-9]\]
+
+.PHONY: eco-synth eco-patch eco-route eco-final eco
+
+# SYNTHESIS OF THE PATCHED RTL
+$(ECO_OUT)/stamps/synth: $(ECO_OUT)/design.json tools/synth.tcl constraints/sched_func.sdc FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(ECO_RTL) tools/synth.tcl constraints/sched_func.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_OUT)/synth/sched.v: $(ECO_OUT)/stamps/synth
+	rm -rf $(ECO_OUT)/synth && mkdir -p $(ECO_OUT)/synth
+	gatesyn tools/synth.tcl $(ECO_OUT)/synth constraints/sched_func.sdc $(ECO_RTL) \
+		> $(ECO_OUT)/synth/synth.log 2>&1 || { tail -30 $(ECO_OUT)/synth/synth.log; exit 1; }
+	tclsh tools/unit_cells.tcl $(ECO_OUT)/synth > $(ECO_OUT)/synth/unit_cells.log 2>&1 \
+		|| { tail -20 $(ECO_OUT)/synth/unit_cells.log; exit 1; }
+
+eco-synth: $(ECO_OUT)/synth/sched.v
+
+# NETLIST PATCH
+$(ECO_OUT)/stamps/patch: $(ECO_OUT)/synth/sched.v $(FINAL)/sched.def scripts/eco_patch.py tools/eco.mk FORCE
+	$(stamp)
+
+$(ECO_OUT)/patch/edits.tcl: $(ECO_OUT)/stamps/patch
+	rm -rf $(ECO_OUT)/patch && mkdir -p $(ECO_OUT)/patch
+	python3 scripts/eco_patch.py --routed $(FINAL)/sched.v --patched $(ECO_OUT)/synth/sched.v \
+		--liberty $(SS_LIBERTY) --take '$(ECO_TAKE)' --tcl $@ --report $(ECO_OUT)/patch/report.txt
+	grep -v "^  " $(ECO_OUT)/patch/report.txt
+
+eco-patch: $(ECO_OUT)/patch/edits.tcl
+
+# PLACEMENT AND ROUTING OF THE PATCH
+$(ECO_OUT)/stamps/route: $(ECO_OUT)/stamps/patch $(ECO_OUT)/patch/edits.tcl flow/eco.tcl flow/parasitics.tcl FORCE
+	$(stamp)
+
+$(ECO_FLOW)/eco_route.odb: $(ECO_OUT)/stamps/route
+	rm -rf $(ECO_FLOW) && mkdir -p $(ECO_FLOW)
+	ECO_OUT=$(abspath $(ECO_FLOW)) ECO_START=$(abspath $(FINAL))/sched.odb ECO_EDITS=$(abspath $(ECO_OUT))/patch/edits.tcl \
+		ECO_SDC=$(abspath constraints/sched_func.sdc) PLATFORM_DIR=$(KIT_DIR) \
+		$(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/eco.tcl > $(ECO_FLOW)/eco.log 2>&1 \
+		|| { tail -30 $(ECO_FLOW)/eco.log; exit 1; }
+	grep -E "^eco:|DRT-0199|DPL-0001" $(ECO_FLOW)/eco.log | tail -12
+
+eco-route: $(ECO_FLOW)/eco_route.odb
+
+# FINISHING
+# The flow's own final report and GDS merge, in a work folder of the ECO's own.
+$(ECO_FINAL)/sched.def: $(ECO_FLOW)/eco_route.odb flow/spef.tcl
+	rm -rf $(ECO_ORFS_WORK) && mkdir -p $(ECO_ORFS_RESULTS)
+	cp $(ECO_FLOW)/eco_route.odb $(ECO_ORFS_RESULTS)/5_route.odb
+	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_ORFS_RESULTS)/5_route.sdc
+	cp $(ECO_OUT)/synth/sched.v $(ECO_ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/sched_func.sdc $(ECO_ORFS_RESULTS)/1_2_yosys.sdc
+	$(ECO_ORFS) do-finish do-gds
+	rm -rf $(ECO_FINAL) && mkdir -p $(ECO_FINAL)
+	cp $(ECO_ORFS_RESULTS)/6_final.gds $(ECO_FINAL)/sched.gds
+	cp $(ECO_ORFS_RESULTS)/6_final.v $(ECO_FINAL)/sched.v
+	cp $(ECO_ORFS_RESULTS)/6_final.sdc $(ECO_FINAL)/sched.sdc
+	cp $(ECO_ORFS_RESULTS)/6_final.odb $(ECO_FINAL)/sched.odb
+	SPEF_ODB=$(ECO_ORFS_RESULTS)/6_final.odb SPEF_DIR=$(abspath $(ECO_FINAL)) PLATFORM_DIR=$(KIT_DIR) \
+		$(PNR_EXE) -exit flow/spef.tcl > $(ECO_FINAL)/spef.log 2>&1 || { tail -20 $(ECO_FINAL)/spef.log; exit 1; }
+	cp $(ECO_ORFS_RESULTS)/6_final.def $@
+
+eco-final: $(ECO_FINAL)/sched.def
+eco: eco-final
