@@ -9,6 +9,8 @@ all: place
 include tools/flow.mk
 include tools/checks.mk
 include model/model.mk
+include eco/eco.mk
+include tools/eco.mk
 
 # FUNCTION
 # Testbench runs, coverage and mutants on the RTL, as sign-off runs them.
