@@ -102,3 +102,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 8,664 (sign-off's count)
+   * - 015 whole sign-off of commit 3d2d116, die-area goal
+     - whole sign-off on the layout of 013 (PASS)
+     - +119.1
+     - 0
+     - +10.5
+     - 0
+     - 0 (routing passed)
+     - 8,664 (sign-off's count)
