@@ -208,4 +208,4 @@ Report lines
 Not checked
 -----------
 
-The run's verdict was not read, because the run had not finished. TT was not read. The report folder records no commit. The run started at 11:38, before the head commit afc9c98 (11:55), and the commits between them add the ECO's files, tool steps and sign-off configuration and rename the equivalence target. The working copy now holds uncommitted edits, and its state at 11:38 is not known. The clock report was made from ``build/flow/final/sched.def``, which apart from its first comment line is identical to the run's exported DEF. The per-endpoint dump keeps only the worst path into each endpoint, so the picker-loop check and the ranks hold for the worst path of each endpoint. The field boundaries in ``holds`` come from the hold type's declaration and were not traced through the netlist. The ECO's own paths were not timed, and the ECO margins above are estimates. Every path through a macro rests on its typical-only view.
+TT was not read. The run was started on commit 3d2d116, and the commits after it up to a78ec4e add the ECO's own files and rename the equivalence target, so they change none of the run's inputs. The clock report was made from ``build/flow/final/sched.def``, which apart from its first comment line is identical to the run's exported DEF. The per-endpoint dump keeps only the worst path into each endpoint, so the picker-loop check and the ranks hold for the worst path of each endpoint. The field boundaries in ``holds`` come from the hold type's declaration and were not traced through the netlist. The ECO's own paths were not timed, and the ECO margins above are estimates. Every path through a macro rests on its typical-only view.
