@@ -37,8 +37,10 @@ $(ECO_OUT)/synth/sched.v: $(ECO_OUT)/stamps/synth
 eco-synth: $(ECO_OUT)/synth/sched.v
 
 # NETLIST PATCH
-$(ECO_OUT)/stamps/patch: $(ECO_OUT)/synth/sched.v $(FINAL)/sched.def scripts/eco_patch.py tools/eco.mk FORCE
-	$(stamp)
+$(ECO_OUT)/stamps/patch: $(ECO_OUT)/synth/sched.v $(FINAL)/sched.def scripts/eco_patch.py FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo 'take $(ECO_TAKE)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_OUT)/patch/edits.tcl: $(ECO_OUT)/stamps/patch
 	rm -rf $(ECO_OUT)/patch && mkdir -p $(ECO_OUT)/patch
@@ -82,3 +84,42 @@ $(ECO_FINAL)/sched.def: $(ECO_FLOW)/eco_route.odb flow/spef.tcl
 
 eco-final: $(ECO_FINAL)/sched.def
 eco: eco-final
+
+# OWN CHECKS ON THE ECO LAYOUT
+# Insertion and skew, and the floorplan and scan targets, on the ECO's final DEF.
+ECO_CHECKS = $(ECO_OUT)/checks
+
+eco_clock_report: $(ECO_FINAL)/sched.def
+	@mkdir -p $(ECO_CHECKS)
+	CLOCK_DEF=$(ECO_FINAL)/sched.def CLOCK_SDC=constraints/sched_func.sdc PLATFORM_DIR=$(KIT_DIR) \
+		CLOCK_SPEF_SS=$(ECO_FINAL)/sched_ss.spef CLOCK_SPEF_TT=$(ECO_FINAL)/sched_tt.spef CLOCK_SPEF_FF=$(ECO_FINAL)/sched_ff.spef \
+		$(OPENROAD_VIEWER) -exit scripts/clock_report.tcl > $(ECO_CHECKS)/clock_report.log 2>&1; status=$$?; \
+		grep -E "^(corner|SS|TT|FF|FAIL|clock_report|note)" $(ECO_CHECKS)/clock_report.log; \
+		test $$status -eq 0 && grep -q "^clock_report: .* meets" $(ECO_CHECKS)/clock_report.log
+
+eco_check_floorplan: $(ECO_FINAL)/sched.def
+	@mkdir -p $(ECO_CHECKS)
+	CHECK_DEF=$(ECO_FINAL)/sched.def CHECK_STAGE=placed $(CHECK_FLOORPLAN) > $(ECO_CHECKS)/check_floorplan.log 2>&1; \
+		status=$$?; grep -E "^(ok|FAIL|check_floorplan):" $(ECO_CHECKS)/check_floorplan.log; \
+		test $$status -eq 0 && grep -q "meets the targets" $(ECO_CHECKS)/check_floorplan.log
+
+.PHONY: eco_clock_report eco_check_floorplan
+
+# ECO BENCH ON THE FROZEN RTL
+# The patched bench must refuse the frozen RTL in its erratum run: the frozen re-time hold
+# uses the old tWTR_L only.
+ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,tb/sched_tb_pkg.sv tb/sched_dfi_checker.sv tb/sched_notice_checker.sv \
+	tb/sched_scoreboard.sv tb/sched_policy_checker.sv tb/sched_tb.sv) $(wildcard rtl/sim/*.v)
+
+eco-bench-frozen-rtl: eco-src
+	$(need_poppy)
+	@mkdir -p $(ECO_CHECKS)
+	@$(POPPY) $(RTL_FILES) $(ECO_BENCH_FILES) --top sched_tb +test=erratum +period_ns=1.25 \
+		> $(ECO_CHECKS)/bench_frozen_rtl.log 2>&1; status=$$?; \
+		grep -m 2 -E "re-time hold ended" $(ECO_CHECKS)/bench_frozen_rtl.log; grep -E "^BENCH" $(ECO_CHECKS)/bench_frozen_rtl.log; \
+		if grep -q "^BENCH FAIL" $(ECO_CHECKS)/bench_frozen_rtl.log && ! grep -q "^BENCH PASS" $(ECO_CHECKS)/bench_frozen_rtl.log \
+			&& grep -q "before the re-time hold ended" $(ECO_CHECKS)/bench_frozen_rtl.log; then \
+			echo "the erratum run refuses the frozen RTL, as it must"; \
+		else echo "the erratum run did not refuse the frozen RTL (simulator exit $$status)"; exit 1; fi
+
+.PHONY: eco-bench-frozen-rtl
