@@ -123,3 +123,17 @@ eco-bench-frozen-rtl: eco-src
 		else echo "the erratum run did not refuse the frozen RTL (simulator exit $$status)"; exit 1; fi
 
 .PHONY: eco-bench-frozen-rtl
+
+# HAND-OFF VIEWS OF THE ECO
+# The frozen design's view rule, on the ECO's final folder. make views builds both.
+ECO_VIEW_VARS = VIEWS_FROM=$(ECO_FINAL) VIEWS=$(ECO_OUT)/views
+
+eco-views: $(ECO_FINAL)/sched.def
+	$(MAKE) --no-print-directory $(ECO_OUT)/views/sched.lef $(ECO_VIEW_VARS)
+
+eco_views_sdc_check: eco-views
+	$(MAKE) --no-print-directory views_sdc_check $(ECO_VIEW_VARS)
+
+views: eco-views
+
+.PHONY: eco-views eco_views_sdc_check

@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route final views clock_report clock_report_bad image check_floorplan check_floorplan_bad equivalence FORCE
+.PHONY: synth floorplan place cts route final views views_sdc_check views_sdc_check_bad clock_report clock_report_bad image final_image check_floorplan check_floorplan_bad equivalence FORCE
 FORCE:
 comma := ,
 
@@ -84,8 +84,12 @@ $(FLOW_OUT)/place.def: $(FLOW_OUT)/stamps/place
 place: $(FLOW_OUT)/place.def
 
 # CLOCK TREE
-$(FLOW_OUT)/stamps/cts: $(FLOW_OUT)/stamps/place $(FLOW_OUT)/place.def flow/config.mk tools/flow.mk $(CTS_SCRIPTS) constraints/sched_func.sdc FORCE
-	$(stamp)
+# The tree builder's options are stamped as values, so that other edits of this file
+# leave the tree alone.
+$(FLOW_OUT)/stamps/cts: $(FLOW_OUT)/stamps/place $(FLOW_OUT)/place.def flow/config.mk $(CTS_SCRIPTS) constraints/sched_func.sdc FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo 'tree $(CLOCK_TREE_OPTIONS) taps $(CLOCK_TAP_OPTIONS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/cts.def: $(FLOW_OUT)/stamps/cts
 	$(ORFS) do-cts
@@ -132,23 +136,67 @@ final: $(FINAL)/sched.def
 
 # HAND-OFF VIEWS
 # Each Liberty model is written in a session of its own, from an SDC without
-# set_driving_cell.
-VIEWS = $(FLOW_OUT)/views
+# set_driving_cell. The mode SDCs are written at SS by OpenROAD from the final DEF:
+# in laypnr, sdc.tcl falls back to procs of its own, which refer the port budgets to
+# another register than OpenROAD does, and OpenROAD can't read
+# laypnr's database.
+# VIEWS_FROM and VIEWS let an ECO layout's final folder get the same views.
+VIEWS_FROM ?= $(FINAL)
+VIEWS ?= $(FLOW_OUT)/views
+VIEW_ENV = VIEW_DIR=$(abspath $(VIEWS)) PLATFORM_DIR=$(KIT_DIR)
 
-$(VIEWS)/sched.lef: $(FINAL)/sched.def flow/views.tcl constraints/sched_func.sdc
+$(VIEWS)/sched.lef: $(VIEWS_FROM)/sched.def flow/views.tcl constraints/sched_func.sdc constraints/sched_shift.sdc
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" constraints/sched_func.sdc > $(VIEWS)/sched_views.sdc
-	cp $(FINAL)/sched.v $(FINAL)/sched.gds $(VIEWS)/
-	for corner in ss tt ff; do cp $(FINAL)/sched_$$corner.spef $(VIEWS)/; done
+	cp $(VIEWS_FROM)/sched.v $(VIEWS_FROM)/sched.gds $(VIEWS)/
+	for corner in ss tt ff; do cp $(VIEWS_FROM)/sched_$$corner.spef $(VIEWS)/; done
 	for corner in SS FF TT; do \
-		VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS)) VIEW_ODB=$(abspath $(FINAL))/sched.odb \
-		VIEW_SDC=$(abspath $(VIEWS))/sched_views.sdc PLATFORM_DIR=$(KIT_DIR) \
-			$(PNR_EXE) -exit flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+		$(VIEW_ENV) VIEW_CORNER=$$corner VIEW_ODB=$(abspath $(VIEWS_FROM))/sched.odb VIEW_SDC=$(abspath $(VIEWS))/sched_views.sdc \
+			$(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+		$(VIEW_ENV) VIEW_CORNER=SS VIEW_MODE=$$mode VIEW_DEF=$(abspath $(VIEWS_FROM))/sched.def \
+		VIEW_SDC=$(abspath constraints/sched_$$mode.sdc) \
+			$(OPENROAD_VIEWER) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS)/views_$$mode.log 2>&1; \
+		test -s $(VIEWS)/sched_$$mode.sdc || { tail -20 $(VIEWS)/views_$$mode.log; exit 1; }; \
 	done
 	ls -l $(VIEWS)
 
 views: $(VIEWS)/sched.lef
+
+# HAND-OFF SDC CHECK
+# Each written SDC is read alone by OpenROAD on the final DEF and the SS SPEF and
+# must give the worst setup and hold slack, and the slack of every port, of its
+# source SDC within 0.01 ps. The bad case moves the output budget of dfi0_cmd[0] from 625 to 600 ps.
+SDC_CHECK_DIR = $(VIEWS)/sdc_check
+SDC_CHECK = PLATFORM_DIR=$(KIT_DIR) CHECK_CORNER=SS CHECK_DEF=$(VIEWS_FROM)/sched.def CHECK_SPEF=$(VIEWS)/sched_ss.spef \
+	$(OPENROAD_VIEWER) -threads $(FLOW_THREADS) -exit scripts/views_sdc_check.tcl
+
+$(SDC_CHECK_DIR)/%.figures: constraints/sched_%.sdc $(VIEWS)/sched.lef scripts/views_sdc_check.tcl
+	@mkdir -p $(SDC_CHECK_DIR)
+	CHECK_SDC=$< CHECK_FIGURES=$@.new $(SDC_CHECK) > $(SDC_CHECK_DIR)/$*_source.log 2>&1 \
+		|| { tail -20 $(SDC_CHECK_DIR)/$*_source.log; exit 1; }
+	grep "^views_sdc_check" $(SDC_CHECK_DIR)/$*_source.log
+	mv $@.new $@
+
+# $(1) mode, $(2) SDC to compare, $(3) log
+define sdc_compare
+	CHECK_SDC=$(2) CHECK_AGAINST=$(SDC_CHECK_DIR)/$(1).figures $(SDC_CHECK) > $(3) 2>&1; status=$$?; \
+		grep -E "^(FAIL|views_sdc_check)" $(3); \
+		test $$status -eq 0 && grep -q "^views_sdc_check: .* matches" $(3)
+endef
+
+views_sdc_check: $(SDC_CHECK_DIR)/func.figures $(SDC_CHECK_DIR)/shift.figures
+	$(call sdc_compare,func,$(VIEWS)/sched_func.sdc,$(SDC_CHECK_DIR)/func.log)
+	$(call sdc_compare,shift,$(VIEWS)/sched_shift.sdc,$(SDC_CHECK_DIR)/shift.log)
+
+views_sdc_check_bad: $(SDC_CHECK_DIR)/func.figures
+	sed -E '/\{dfi0_cmd\[0\]\}/s/^set_output_delay 625\.0000 /set_output_delay 600.0000 /' $(VIEWS)/sched_func.sdc > $(SDC_CHECK_DIR)/bad_func.sdc
+	@$(call sdc_compare,func,$(SDC_CHECK_DIR)/bad_func.sdc,$(SDC_CHECK_DIR)/bad.log); status=$$?; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL: port dfi0_cmd\[0\] " $(SDC_CHECK_DIR)/bad.log; then \
+			echo "views_sdc_check refuses the moved output budget, as it must"; \
+		else echo "views_sdc_check did not refuse $(SDC_CHECK_DIR)/bad_func.sdc"; exit 1; fi
 
 # CLOCK REPORT
 # Insertion delay and skew at SS, TT and FF on the final layout. The bad case
@@ -177,6 +225,18 @@ $(FLOW_OUT)/place.png: $(FLOW_OUT)/place.def flow/image.tcl
 	test -s $@
 
 image: $(FLOW_OUT)/place.png
+
+# The README's picture of the final layout, with the cells coloured by unit. The GUI
+# writes RGBA, and the alpha channel is dropped to keep the file under 1 MB.
+FINAL_IMAGE = runs/sched_final.png
+
+$(FINAL_IMAGE): $(FINAL)/sched.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_DIR) IMAGE_DEF=$< IMAGE_FILE=$(abspath $(FLOW_OUT))/final_units.png \
+		IMAGE_UNITS=1 IMAGE_RESOLUTION=0.2 $(OPENROAD_VIEWER) -gui -no_settings flow/image.tcl > $(FLOW_OUT)/final_image.log 2>&1
+	convert $(FLOW_OUT)/final_units.png -alpha off -colors 64 PNG8:$@
+	test -s $@ && test $$(stat -c %s $@) -lt 1048576
+
+final_image: $(FINAL_IMAGE)
 
 # FLOORPLAN CHECK
 # Passes only on exit 0 and the script's closing line.
