@@ -47,3 +47,154 @@ Scan
 ----
 
 The 16 scan chains are stitched by location, 4 per channel slice, and each inverts. While ``scan_en`` is 1 the DFI, notice, ``req_ready`` and ``pm_ack`` outputs are quiet. The block must be reset after shifting before it takes traffic.
+
+Hand-off views
+--------------
+
+Every view is written from the final layout of the frozen design, the layout that run 013 built and runs 013 and 014 signed off. ``make views`` collects them in ``build/flow/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Mode and corner
+     - How it is built
+   * - Layout
+     - ``sched.gds``
+     - none
+     - The router's final stage, with the standard-cell GDS merged by KLayout. The register file has no GDS of its own, so its macros are empty in the GDS.
+   * - Abstract
+     - ``sched.lef``
+     - none
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, in the TT session.
+   * - Timing model
+     - ``sched_ss.lib``, ``sched_tt.lib``, ``sched_ff.lib``
+     - func, one file per corner
+     - ``write_timing_model`` on the final database with that corner's SPEF, in a session of its own for each corner. The session reads the func SDC without ``set_driving_cell``, because the model would otherwise count the driver into every arc.
+   * - Netlist
+     - ``sched.v``
+     - none
+     - The router's final netlist, with the filler, tap and clock cells.
+   * - Parasitics
+     - ``sched_ss.spef``, ``sched_tt.spef``, ``sched_ff.spef``
+     - one file per corner
+     - Extracted once from the final database. The kit has one set of extraction rules, so the three files hold the same values. Each corner has its own file so that a timing run at a corner always names the file of that corner.
+   * - Constraints
+     - ``sched_func.sdc``, ``sched_shift.sdc``
+     - func and shift, written at SS
+     - ``write_sdc`` by OpenROAD from the final DEF and the SS SPEF, after the mode's SDC with its drivers and loads. Every value is resolved, so the files need no script of ours.
+   * - Constraints of the model
+     - ``sched.sdc``
+     - func, written at TT
+     - ``write_sdc`` of the timing model's session, without drivers. It documents the models and is not meant for the top.
+
+The port budgets of the source SDCs are counted from the mean clock arrival of the block's registers, which a script of the sign-off computes when the SDC is read. The written SDCs replace it with the register whose arrival is nearest that mean at SS (``u_chan[1].u_channel.u_banks.since_act[52]$_SDFFE_PP0P_/CLK``) as ``-reference_pin``. ``make views_sdc_check`` reads each written SDC alone on the final DEF at SS and requires the worst setup and hold slack, and the slack of every port, to match its source SDC within 0.01 ps. ``make views_sdc_check_bad`` shows that it refuses a copy with the budget of one DFI output moved by 25 ps.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The top balances the ``clk`` pins of its eight instances against the insertion delay below. It was measured by ``make clock_report`` on the final layout of the frozen design, from the clock pin to every sink, with the SPEF of each corner. The arrivals are nominal, without the derates of the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers, min (ps)
+     - Registers, max (ps)
+     - All sinks, min (ps)
+     - All sinks, max (ps)
+     - Skew (ps)
+   * - SS
+     - 185.7
+     - 221.0
+     - 159.4
+     - 229.6
+     - 70.2
+   * - TT
+     - 145.9
+     - 173.1
+     - 125.9
+     - 180.5
+     - 54.6
+   * - FF
+     - 125.5
+     - 148.8
+     - 108.9
+     - 155.0
+     - 46.2
+
+All sinks include the 228 clock gates and the 40 clock pins of the register-file macros besides the 10,868 registers. The latest sink at every corner is the write clock of a queue macro in channel 0, and the earliest is a clock gate copy in the queue of channel 3.
+
+Port budgets
+~~~~~~~~~~~~
+
+The block runs at 1250 ps in the func mode and at 10,000 ps in the shift mode. The delays below are the share of the cycle used outside the block, counted from the clock edge at the reference register. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Direction
+     - Max delay (ps)
+     - Min delay (ps)
+   * - func
+     - ``req_valid``, ``req_data``
+     - input
+     - 560
+     - 0
+   * - func
+     - ``req_ready``
+     - output
+     - 560
+     - 0
+   * - func
+     - ``dfi*``
+     - output
+     - 625
+     - 0
+   * - func
+     - ``ntc*``
+     - output
+     - 500
+     - 0
+   * - func
+     - ``pm_req``, ``pm_mode``
+     - input
+     - 440
+     - 0
+   * - func
+     - ``pm_ack``, ``pm_idle``
+     - output
+     - 440
+     - 0
+   * - func
+     - ``scan_en``, ``scan_in``
+     - input
+     - 440
+     - 0
+   * - func
+     - ``scan_out``
+     - output
+     - 440
+     - 0
+   * - func
+     - ``rst_n``
+     - input
+     - 0
+     - 0
+   * - shift
+     - every input but ``clk``
+     - input
+     - 2000
+     - 0
+   * - shift
+     - every output
+     - output
+     - 2000
+     - 0
+
+``rst_n`` is asynchronous. Its wire is bounded by a maximum delay of 1250 ps from the port, without clock latency, and it has no hold check. In the shift mode ``scan_en`` and ``rst_n`` are held at 1.
+
+The minimum delays of 0 ps are hold budgets that the top must meet. The block's input registers hold only if every input changes no earlier than the clock edge at the reference register, so the top's launch delay to the pin, less the lead of its launching clock over that register, must stay at or above 0 ps. In the same way, the top's capturing register must need no hold time beyond that clock edge once its own clock lead and wire are counted.

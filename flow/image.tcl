@@ -8,10 +8,13 @@ foreach flavour {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_2
 read_lef $platform/lef/fakeregfile_32x46.lef
 read_def $::env(IMAGE_DEF)
 
-# IMAGE_GRID shows the supply straps on M8 and M9 in place of the clock.
+# IMAGE_GRID shows the supply straps on M8 and M9 in place of the clock. IMAGE_UNITS
+# keeps M4 and M5, which hold the pins and the macros' obstructions.
 set hidden {M1 M2 M3 M4 M5 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad}
 set grid [expr {[info exists ::env(IMAGE_GRID)] && $::env(IMAGE_GRID)}]
+set units [expr {[info exists ::env(IMAGE_UNITS)] && $::env(IMAGE_UNITS)}]
 if {$grid} { set hidden {M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} }
+if {$units} { set hidden {M1 M2 M3 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} }
 set options {}
 foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
@@ -21,10 +24,43 @@ if {!$grid} {
 }
 lappend options -display_option {Nets/Signal false} -display_option {Instances/Physical/Fill\ cell false}
 
+# UNIT COLOURS
+# IMAGE_UNITS draws the standard cells of each unit in one of the GUI's eight
+# highlight colours. Highlights exist only in the GUI, so this needs openroad -gui,
+# and the script then ends the session itself. The macros, buffers and clock, tap
+# and filler cells keep their outlines. The signal pins are selected, so that they
+# are drawn in the selection colour.
+if {$units} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    switch -glob -- $name {
+      *.u_picker.* { set group 0 }
+      *.u_banks.* { set group 1 }
+      *.u_queue* { set group 2 }
+      *.u_log.* { set group 3 }
+      u_chan* { set group 4 }
+      u_tables* { set group 5 }
+      u_decode* { set group 6 }
+      u_fence* { set group 7 }
+      default { continue }
+    }
+    gui::highlight_inst $name $group
+  }
+  foreach pattern {clk rst_n req* dfi* ntc* pm_* scan*} {
+    select -type BTerm -name $pattern
+  }
+}
+
 set resolution 0.1
 if {[info exists ::env(IMAGE_RESOLUTION)]} { set resolution $::env(IMAGE_RESOLUTION) }
 if {[info exists ::env(IMAGE_AREA)]} {
-  save_image -resolution $resolution -area $::env(IMAGE_AREA) {*}$options $::env(IMAGE_FILE)
-} else {
-  save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)
+  lappend options -area $::env(IMAGE_AREA)
+} elseif {$units} {
+  # The GUI's view is not the die until it is fitted, so the die is named.
+  set die [[ord::get_db_block] getDieArea]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lappend options -area [lmap coordinate [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($coordinate) / $micron} }]
 }
+save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)
+if {$units} { exit }

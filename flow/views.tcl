@@ -11,15 +11,32 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
-read_db $::env(VIEW_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-read_spef $views/sched_[string tolower $corner].spef
-write_timing_model -library_name sched_[string tolower $corner] -cell_name sched $views/sched_[string tolower $corner].lib
 
-# corner-free views, once
-if {$corner eq "TT"} {
-  write_abstract_lef -bloat_occupied_layers $views/sched.lef
-  write_sdc -no_timestamp $views/sched.sdc
+# MODE SDC
+# A session given VIEW_MODE writes only that mode's SDC, with the drivers and
+# every port budget resolved to numbers and pins. The SPEF is read before the SDC,
+# so that the register that the budgets refer to is picked on extracted wires.
+if {[info exists ::env(VIEW_MODE)]} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+  read_lef $platform/lef/fakeregfile_32x46.lef
+  read_def $::env(VIEW_DEF)
+  read_spef $views/sched_[string tolower $corner].spef
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views/sched_$::env(VIEW_MODE).sdc
+} else {
+  read_db $::env(VIEW_ODB)
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $views/sched_[string tolower $corner].spef
+  write_timing_model -library_name sched_[string tolower $corner] -cell_name sched $views/sched_[string tolower $corner].lib
+
+  # corner-free views, once
+  if {$corner eq "TT"} {
+    write_abstract_lef -bloat_occupied_layers $views/sched.lef
+    write_sdc -no_timestamp $views/sched.sdc
+  }
 }
