@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/sched.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench function early ci signoff
+.PHONY: all bench eco-bench function early ci signoff
 all: place
 
 include tools/flow.mk
@@ -17,6 +17,10 @@ include tools/eco.mk
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
+# The ECO's bench runs on the patched copies of the RTL and bench.
+eco-bench: eco-src
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(SIGNOFF_JOBS)
+
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
@@ -29,10 +33,15 @@ ci:
 	bash .ci/checks.sh
 
 # SIGN-OFF
-# Rebuilds the layout and the hand-off views, runs the whole sign-off, then the project's
-# own checks on the final netlist. Every step runs, and the target fails if any of them did.
+# Rebuilds the frozen layout and the ECO on it, with the hand-off views of both, runs the
+# whole sign-off of each, then the project's own checks on each final netlist. Every step
+# runs, and the target fails if any of them did.
+SIGNOFF_ECO_CONFIG := signoff/sched_eco.toml
 OWN_CHECKS = clock_report clock_report_bad check_floorplan check_floorplan_bad \
-	scan_shift scan_shift_bad xprop xprop_bad slvt_share slvt_share_bad
+	scan_shift scan_shift_bad xprop xprop_bad slvt_share slvt_share_bad views_sdc_check views_sdc_check_bad
+ECO_OWN_CHECKS = eco_clock_report eco_check_floorplan scan_shift xprop slvt_share eco_views_sdc_check
+ECO_CHECK_VARS = CHECKS_OUT=build/eco/checks SCAN_NETLIST=build/eco/final/sched.v SLVT_DESIGN=build/eco/final/sched.v \
+	XPROP_RTL_DIR=build/eco/src/rtl XPROP_NETLIST=build/eco/final/sched.v
 
 signoff: final views
 	mkdir -p build/signoff
@@ -42,5 +51,11 @@ signoff: final views
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check SCAN_NETLIST=build/flow/final/sched.v SLVT_DESIGN=build/flow/final/sched.v \
 			> build/signoff/$$check.log 2>&1 && echo "PASS  $$check" || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	signoff run $(SIGNOFF_ECO_CONFIG) --out build/signoff/sched_eco -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/sched_eco.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for check in $(ECO_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) \
+			> build/signoff/eco_$$check.log 2>&1 && echo "PASS  eco $$check" || { echo "FAIL  eco $$check"; status=1; }; \
 	done; \
 	exit $$status
