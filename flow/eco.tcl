@@ -49,8 +49,11 @@ proc eco_pin_net {inst pin} {
   return $net
 }
 
+# The database keeps brackets in instance names escaped, as the netlist reader left
+# them, so a new register is named the same way as its neighbours.
 proc eco_create_cell {name master} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  regsub -all {([][])} $name {\\\1} escaped
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $escaped]
   lappend ::new_insts $inst
 }
 
@@ -176,6 +179,31 @@ proc legalize_new {} {
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }
 }
+legalize_new
+
+# TIMING OF THE NEW CONES
+# Repair sees placement parasitics. Every start cell and net is held, so only the new
+# cells are resized and only the new nets are buffered.
+global_connect
+estimate_parasitics -placement
+set new_names [lmap inst $new_insts { $inst getName }]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] < 0} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  if {![string match "eco_net_*" [$net getName]]} { $net setDoNotTouch 1 }
+}
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+report_worst_slack -max
+repair_timing -setup -setup_margin 60 -skip_pin_swap
+report_worst_slack -max
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+  if {![dict exists $before [$inst getName]]} { lappend new_insts $inst }
+}
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+puts "eco: [expr {[llength $new_insts] - [llength $new_names]}] cells from repair"
 legalize_new
 
 # ROUTING
