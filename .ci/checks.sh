@@ -37,5 +37,10 @@ step early signoff_step build/ci/early_verdict.log make early
 step equivalence make equivalence
 step model_test make model-test
 
+# ECO: the patched bench beside the frozen one, its refusal of the frozen RTL, and the patched model
+step eco_bench signoff_step build/ci/eco_bench_verdict.log make eco-bench
+step eco_bench_frozen_rtl make eco-bench-frozen-rtl
+step eco_model_test make eco-model-test
+
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
