@@ -255,6 +255,17 @@ RTL freeze
 
 The RTL is frozen at commit 40ba5c2 (window depth 3), and the outline above is fixed in the flow's settings. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
+ECO for the write-to-read erratum
+---------------------------------
+
+The erratum's rule (Interface, Write-to-read turnaround across a re-time) is applied as an ECO on the routed frozen database, which is not rebuilt. The frozen RTL, bench, model and scripts stay as they are. The RTL, bench and model changes are patches in ``eco/``, which ``make`` applies to copies under ``build/eco/src``.
+
+- RTL: ``sched_fence`` latches the re-time hold for a RD after the last old write as the old WL + BL plus the larger tWTR_L of the two tables, in place of the old tWTR_L alone. The picker's readiness already compares the cycles since that write with this threshold, so the picker itself is unchanged. The new table's tWTR_L is read from ``active_param``, so its 8 register bits, which the frozen netlist left out as unread, come back.
+- Netlist patch: the patched RTL is synthesized with the frozen settings. Each register's next state is compared with the routed netlist's over random values of every register, port and macro output, and the registers that the RTL change assigns (``u_fence.holds[39:30]``) are taken by name as well, since a carry out of a wide sum is rarely reached at random. The fan-in cones of the changed and added registers are copied into the database up to registers and ports, and the gates left without loads are removed.
+- Layout: each new cell starts at the centre of the cells it connects to, filler cells give way in a small window around it, and it is legalized with every other cell locked. Setup is repaired on the new cells with every start cell and net held. The touched nets lose their wires and are routed again incrementally, and filler cells fill the gaps.
+
+The ECO has its own sign-off configuration, ``signoff/sched_eco.toml``, with the same locked limits, a ``[frozen]`` table that keeps pins, pin order, outline and placement from the frozen routed DEF, and a budget of at most 1,500 added cells.
+
 Sign-off
 --------
 

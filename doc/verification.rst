@@ -43,6 +43,28 @@ Runs
    * - ``policy``
      - Directed picker cases on every channel: a miss behind row hits that must turn urgent at its QoS bound, a plain miss held back by a waiting hit while an urgent miss takes another bank of the group, a RD at exactly tRCD among ACTs to other banks, and two entries that enter the windows of two queues in one cycle.
 
+ECO bench
+---------
+
+The ECO's bench is the bench above with the revised re-time rule in the DFI checker and one more run. It is a patch in ``eco/``, applied with the RTL patch to copies of the sources, and the ECO's sign-off runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+   * - ``erratum``
+     - On every channel, four writes to bank group 0 and reads behind them, mostly to the other bank groups, with a re-time raised as soon as the writes have issued, and a write and two reads accepted during it. Three cases: PAM3 to NRZ with tWTR_L 8 to 40, PAM3 to NRZ with 40 to 6, and NRZ to PAM3 with 6 to 40. Each case must give a RD on every channel that is checked against a hold still running at the swap, within 2 cycles of its bound.
+
+The DFI checker holds every RD after a re-time to the larger tWTR_L of the two tables, counted from the end of the last write burst issued before the swap. ``make eco-bench-frozen-rtl`` runs the erratum run on the frozen RTL and passes only if it fails there, which it does in its first case. The fence run fails on the frozen RTL under the revised checker too, because the reset tables have the shorter tWTR_L in NRZ.
+
+Weaknesses of the ECO bench:
+
+- Both RTLs issue the first RD after a re-time one cycle after the hold's bound, never at it (12 of 12 in the erratum run, none of 47 re-times in the fence run at the bound). This is safe, and the run allows 2 cycles.
+- The reference model also applies the new table's WL + BL + tWTR rule to writes issued before the swap, where the checker uses the hold alone. The specification's "all other timers compare against the new table" allows either reading, and the two differ only when NRZ to PAM3 lengthens WL.
+- A drain soon after a re-time ends the hold, since only the latest swap is tracked, and a drain waits for write data plus tWR, not tWTR_L.
+- The counts are one RD per channel and re-time, so they are small.
+
 Sustained workload
 ------------------
 
