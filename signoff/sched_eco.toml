@@ -9,9 +9,9 @@ gds = "build/eco/final/sched.gds"
 # FROZEN DESIGN
 [frozen]
 start = "build/flow/final/sched.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-except = ["u_fence._464_", "u_fence._463_", "u_fence._462_", "u_fence._461_", "u_fence._458_", "u_fence._456_", "u_fence._455_", "u_fence._452_", "u_fence._450_", "u_fence._449_", "u_fence._446_", "u_fence._444_", "u_fence._443_", "u_fence._440_", "u_fence._439_"]
-reason = "gates of the old rd_after_wr next state in u_fence, left without loads by the patch and removed; no other start cell moves"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_tables.active_param[80]$_DFF_P_", "u_tables.active_param[81]$_DFF_P_", "u_tables.active_param[82]$_DFF_P_", "u_tables.active_param[83]$_DFF_P_", "u_tables.active_param[84]$_DFF_P_", "u_tables.active_param[85]$_DFF_P_", "u_tables.active_param[86]$_DFF_P_", "u_tables.active_param[87]$_DFF_P_", "u_fence._464_", "u_fence._463_", "u_fence._462_", "u_fence._461_", "u_fence._458_", "u_fence._456_", "u_fence._455_", "u_fence._452_", "u_fence._450_", "u_fence._449_", "u_fence._446_", "u_fence._444_", "u_fence._443_", "u_fence._440_", "u_fence._439_"]
+reason = "the 8 registers of the new table's tWTR_L (active_param[87:80]), unread in the frozen design, join the clock tree as new sinks on one leaf; the gates of the old rd_after_wr next state in u_fence are left without loads by the patch and removed; no other start cell moves"
 
 [[goal]]
 figure = "cells_added"
