@@ -43,7 +43,7 @@ Layout
 Sign-off
 --------
 
-The whole run was stopped after its timing checks, because two of them failed::
+The whole run, on commit 2fa0d41, was stopped after its timing checks, because two of them failed::
 
     PASS  frozen       5 of 5 items passed, 259 s
     FAIL  parasitics   0 of 3 items passed, 446 s

@@ -110,3 +110,19 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 8,664 (sign-off's count)
+   * - 016 first ECO layout on the routed database of 015
+     - ECO route, sign-off stopped after timing (FAIL)
+     - -140.7
+     - -381.8
+     - not read
+     - 0
+     - 0
+     - not read
+   * - 017 ECO with escaped names and repaired cones
+     - ECO route, whole sign-off (FAIL on the missing record row only)
+     - +119.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 8,677 (sign-off's count)
