@@ -126,3 +126,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0
      - 8,677 (sign-off's count)
+   * - 018 whole sign-off of the ECO with its record, commit 3e8ac1d
+     - whole sign-off on the layout of 017 (PASS)
+     - +119.8
+     - 0
+     - +8.2
+     - 0
+     - 0 (routing passed)
+     - 8,677 (sign-off's count)
