@@ -134,3 +134,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 8,677 (sign-off's count)
+   * - 019 release 1.0 from a clean checkout of commit bdfb8d8
+     - both layouts rebuilt, both whole sign-offs and release runs (PASS, PASS)
+     - +119.1 frozen, +119.8 ECO
+     - 0
+     - +10.5 frozen, +8.2 ECO
+     - 0
+     - 0 (routing passed)
+     - 8,664 frozen, 8,677 ECO (sign-off's count)
