@@ -93,6 +93,10 @@ global_route -start_incremental
 source $::env(ECO_EDITS)
 puts "eco: [llength $new_insts] cells created"
 
+# scan swap
+source [file dirname [info script]]/eco_scan.tcl
+eco_scan_swap
+
 # Nets left without pins by the removed gates go with their wires.
 set removed_nets 0
 foreach name [lsort -unique $touched] {
@@ -146,26 +150,29 @@ set fillers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} { lappend fillers $inst }
 }
-set freed 0
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin_x}]
-  set x1 [expr {[$box xMax] + $margin_x}]
-  set y0 [expr {[$box yMin] - $margin_y}]
-  set y1 [expr {[$box yMax] + $margin_y}]
-  set remaining {}
-  foreach filler $fillers {
-    set other [$filler getBBox]
-    if {[$other xMax] <= $x0 || [$other xMin] >= $x1 || [$other yMax] <= $y0 || [$other yMin] >= $y1} {
-      lappend remaining $filler
-      continue
+proc free_fillers {insts} {
+  set freed 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $::margin_x}]
+    set x1 [expr {[$box xMax] + $::margin_x}]
+    set y0 [expr {[$box yMin] - $::margin_y}]
+    set y1 [expr {[$box yMax] + $::margin_y}]
+    set remaining {}
+    foreach filler $::fillers {
+      set other [$filler getBBox]
+      if {[$other xMax] <= $x0 || [$other xMin] >= $x1 || [$other yMax] <= $y0 || [$other yMin] >= $y1} {
+        lappend remaining $filler
+        continue
+      }
+      odb::dbInst_destroy $filler
+      incr freed
     }
-    odb::dbInst_destroy $filler
-    incr freed
+    set ::fillers $remaining
   }
-  set fillers $remaining
+  puts "eco: $freed filler cells removed"
 }
-puts "eco: $freed filler cells removed"
+free_fillers $new_insts
 
 # Only new cells move: every other cell is locked while the new ones are legalized.
 proc legalize_new {} {
@@ -180,6 +187,9 @@ proc legalize_new {} {
   foreach inst $held { $inst setPlacementStatus PLACED }
 }
 legalize_new
+
+# SCAN LINKS
+eco_scan_stitch
 
 # TIMING OF THE NEW CONES
 # Repair sees placement parasitics. Every start cell and net is held, so only the new
@@ -204,6 +214,41 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 puts "eco: [expr {[llength $new_insts] - [llength $new_names]}] cells from repair"
+
+# HOLD ON THE SCAN LINKS
+# Only the changed scan nets are left free, so that repair buffers their SI branches
+# and nothing else. Cells and margin are those of the frozen flow's hold repair.
+estimate_parasitics -placement
+foreach inst [$block getInsts] { $inst setDoNotTouch 1 }
+foreach net [$block getNets] {
+  if {[lsearch -exact $::scan_nets $net] < 0} { $net setDoNotTouch 1 }
+}
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+eco_scan_hold_report before
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 15 -skip_pin_swap
+set hold_cells {}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+  if {![dict exists $before [$inst getName]]} { lappend hold_cells $inst }
+}
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+foreach inst $hold_cells {
+  lappend new_insts $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lappend touched [$net getName]
+    lappend ::scan_nets $net
+  }
+}
+set ::scan_nets [lsort -unique $::scan_nets]
+puts "eco: [llength $hold_cells] cells from hold repair on the scan links"
+estimate_parasitics -placement
+eco_scan_hold_report after
+free_fillers $hold_cells
 legalize_new
 
 # ROUTING
