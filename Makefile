@@ -6,6 +6,13 @@ SIGNOFF_JOBS ?= 8
 .PHONY: all bench eco-bench function early ci signoff
 all: place
 
+# SCAN CHAINS
+# Lengths of the 16 chains, chain 0 first: as the frozen flow stitches them, and with the
+# ECO's 8 added registers linked in. The scan shift and floorplan checks hold each
+# database to its own, since their test patterns differ.
+FROZEN_CHAINS := 679,679,679,680,679,679,679,680,679,679,679,680,678,679,679,679
+ECO_CHAINS := 680,680,679,680,679,679,679,680,680,679,679,680,683,679,679,679
+
 include tools/flow.mk
 include tools/checks.mk
 include model/model.mk
@@ -39,8 +46,10 @@ ci:
 SIGNOFF_ECO_CONFIG := signoff/sched_eco.toml
 OWN_CHECKS = clock_report clock_report_bad check_floorplan check_floorplan_bad \
 	scan_shift scan_shift_bad xprop xprop_bad slvt_share slvt_share_bad views_sdc_check views_sdc_check_bad
-ECO_OWN_CHECKS = eco_clock_report eco_check_floorplan scan_shift xprop slvt_share eco_views_sdc_check
-ECO_CHECK_VARS = CHECKS_OUT=build/eco/checks SCAN_NETLIST=build/eco/final/sched.v SLVT_DESIGN=build/eco/final/sched.v \
+ECO_OWN_CHECKS = eco_clock_report eco_check_floorplan eco_check_floorplan_bad scan_shift eco_scan_shift_bad \
+	xprop slvt_share eco_views_sdc_check
+ECO_CHECK_VARS = CHECKS_OUT=build/eco/checks SCAN_NETLIST=build/eco/final/sched.v SCAN_LENGTHS=$(ECO_CHAINS) \
+	SLVT_DESIGN=build/eco/final/sched.v \
 	XPROP_RTL_DIR=build/eco/src/rtl XPROP_NETLIST=build/eco/final/sched.v
 
 signoff: final views

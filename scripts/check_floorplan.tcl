@@ -1,6 +1,7 @@
 # Holds a floorplan or placed DEF of sched to the floorplan and scan targets.
 # Environment: CHECK_DEF (the DEF), CHECK_STAGE (floorplan or placed), FLOW_CONFIG
-# (flow/config.mk) and PLATFORM_DIR. Every finding is printed; any finding fails.
+# (flow/config.mk) and PLATFORM_DIR; for a placed DEF also CHECK_CHAINS, the database's
+# chain lengths, comma-separated from chain 0. Every finding is printed; any finding fails.
 set failures 0
 proc fail {text} {
   global failures
@@ -19,6 +20,10 @@ foreach name {CHECK_DEF CHECK_STAGE FLOW_CONFIG PLATFORM_DIR} {
 set stage $::env(CHECK_STAGE)
 if {$stage ni {floorplan placed}} {
   puts "FAIL: CHECK_STAGE is $stage, not floorplan or placed"
+  exit 2
+}
+if {$stage eq "placed" && (![info exists ::env(CHECK_CHAINS)] || ![regexp {^\d+(,\d+){15}$} $::env(CHECK_CHAINS)])} {
+  puts "FAIL: CHECK_CHAINS does not give the 16 chain lengths of the database"
   exit 2
 }
 
@@ -268,6 +273,23 @@ if {$stage eq "placed"} {
     lappend lengths $length
   }
   if {[dict size $seen] != $scan_flops} { fail "[dict size $seen] of $scan_flops scan flops are in chains" }
+  if {[join $lengths ,] ne $::env(CHECK_CHAINS)} {
+    fail "chain lengths [join $lengths ,] are not the database's $::env(CHECK_CHAINS)"
+  } else {
+    pass "chain lengths are the database's: $::env(CHECK_CHAINS)"
+  }
+  # Every register is in a chain but the two of the reset synchronizer.
+  set unscanned {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^DFF} [[$inst getMaster] getName]] && ![regexp {^u_reset_sync\.} [$inst getName]]} {
+      lappend unscanned [$inst getName]
+    }
+  }
+  if {[llength $unscanned]} {
+    fail "[llength $unscanned] registers are outside the chains, such as [lrange $unscanned 0 3]"
+  } else {
+    pass "every register but the reset synchronizer's is a scan flip-flop"
+  }
   if {[llength $lengths] == 16} {
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]

@@ -80,6 +80,10 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--lengths", default="",
+                        help="the chain lengths that the database must have, comma-separated, chain 0 first")
+    parser.add_argument("--unscanned", default="",
+                        help="regular expression for the only registers that may stay outside the chains")
     args = parser.parse_args()
 
     design = netlist.top_module(netlist.Netlist(args.netlist), args.top)
@@ -179,6 +183,17 @@ def main():
     plain = [name for master, name, _ in design.instances if master in plain_flops]
     if orphans:
         errors.append(f"{len(orphans)} scan flops are on no chain, such as {', '.join(orphans[:3])}")
+    if args.unscanned:
+        outside = [name for name in plain if not re.match(args.unscanned, name)]
+        if outside:
+            errors.append(f"{len(outside)} registers have no scan input, such as {', '.join(outside[:4])}")
+    if args.lengths:
+        wanted = [int(item) for item in args.lengths.split(",")]
+        found = [len(members) if not problem else None for _, members, _, problem, _ in chains]
+        if found != wanted:
+            errors.append(f"chain lengths {found} are not the database's {wanted}")
+        else:
+            print(f"trace: chain lengths are the database's: {args.lengths}")
 
     # REPORT
     os.makedirs(args.out, exist_ok=True)
