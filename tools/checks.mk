@@ -34,15 +34,20 @@ endef
 .PHONY: scan_shift scan_shift_bad xprop xprop_rtl xprop_netlist xprop_bad slvt_share slvt_share_bad
 
 # SCAN SHIFT
+# The trace holds the netlist to its database's chain lengths (SCAN_LENGTHS, chain 0 first)
+# and lets only the reset synchronizer's two registers stay outside the chains.
 SCAN_NETLIST ?= build/flow/place.v
 SCAN_OUT ?= $(CHECKS_OUT)/scan_shift
+SCAN_LENGTHS ?= $(FROZEN_CHAINS)
+SCAN_UNSCANNED = u_reset_sync\.
 
 scan_shift:
 	$(need_kit)
 	@test -s $(SCAN_NETLIST) || { echo "scan_shift: FAIL no netlist $(SCAN_NETLIST)"; exit 1; }
+	@test -n "$(SCAN_LENGTHS)" || { echo "scan_shift: FAIL no chain lengths in SCAN_LENGTHS"; exit 1; }
 	rm -rf $(SCAN_OUT) && mkdir -p $(SCAN_OUT)
 	@python3 tests/scan/trace_chains.py --netlist $(SCAN_NETLIST) --liberty $(KIT_LIBERTY) --out $(SCAN_OUT) \
-		> $(SCAN_OUT)/trace.log 2>&1; status=$$?; cat $(SCAN_OUT)/trace.log; exit $$status
+		--lengths $(SCAN_LENGTHS) --unscanned '$(SCAN_UNSCANNED)' > $(SCAN_OUT)/trace.log 2>&1; status=$$?; cat $(SCAN_OUT)/trace.log; exit $$status
 	$(call cell_models,$(SCAN_NETLIST),$(SCAN_OUT)/cell_models.v)
 	@echo "scan_shift: simulating $(SCAN_NETLIST) in shift mode"
 	@$(POPPY_GATES) +incdir+$(SCAN_OUT) tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(SCAN_OUT)/cell_models.v \

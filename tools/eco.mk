@@ -99,11 +99,42 @@ eco_clock_report: $(ECO_FINAL)/sched.def
 
 eco_check_floorplan: $(ECO_FINAL)/sched.def
 	@mkdir -p $(ECO_CHECKS)
-	CHECK_DEF=$(ECO_FINAL)/sched.def CHECK_STAGE=placed $(CHECK_FLOORPLAN) > $(ECO_CHECKS)/check_floorplan.log 2>&1; \
+	CHECK_DEF=$(ECO_FINAL)/sched.def CHECK_STAGE=placed CHECK_CHAINS=$(ECO_CHAINS) $(CHECK_FLOORPLAN) \
+		> $(ECO_CHECKS)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E "^(ok|FAIL|check_floorplan):" $(ECO_CHECKS)/check_floorplan.log; \
 		test $$status -eq 0 && grep -q "meets the targets" $(ECO_CHECKS)/check_floorplan.log
 
-.PHONY: eco_clock_report eco_check_floorplan
+# The ECO layout held to the frozen chain lengths must be refused for them.
+eco_check_floorplan_bad: $(ECO_FINAL)/sched.def
+	@mkdir -p $(ECO_CHECKS)
+	CHECK_DEF=$(ECO_FINAL)/sched.def CHECK_STAGE=placed CHECK_CHAINS=$(FROZEN_CHAINS) $(CHECK_FLOORPLAN) \
+		> $(ECO_CHECKS)/check_floorplan_bad.log 2>&1; \
+		status=$$?; grep -E "^(FAIL|check_floorplan):" $(ECO_CHECKS)/check_floorplan_bad.log; \
+		if [ $$status -eq 1 ] && grep -q "^FAIL: chain lengths .* are not the database's" $(ECO_CHECKS)/check_floorplan_bad.log; then \
+			echo "check_floorplan refuses the ECO layout against the frozen chain lengths, as it must"; \
+		else echo "check_floorplan did not refuse the ECO layout against the frozen chain lengths"; exit 1; fi
+
+# SCAN SHIFT BAD CASES FROM THE ECO NETLIST
+# One added register's SI left open, the SI nets of the first and last added registers
+# exchanged, and one added register without scan pins. The trace must refuse each.
+ECO_SCAN_BAD = $(ECO_CHECKS)/scan_shift_bad
+ECO_SCAN_REGS = active_param\[8[0-7]\]
+
+eco_scan_shift_bad: $(ECO_FINAL)/sched.def
+	rm -rf $(ECO_SCAN_BAD) && mkdir -p $(ECO_SCAN_BAD)
+	@status=0; \
+	for case in open:"the path ends" swap:"^trace: FAIL chain" plain:"registers have no scan input"; do \
+		name=$${case%%:*}; want=$${case#*:}; \
+		python3 tests/cases/scan_break.py $$name $(ECO_FINAL)/sched.v $(ECO_SCAN_BAD)/$$name.v '$(ECO_SCAN_REGS)' || exit 1; \
+		$(CHECK_MAKE) scan_shift SCAN_NETLIST=$(ECO_SCAN_BAD)/$$name.v SCAN_OUT=$(ECO_SCAN_BAD)/$$name \
+			SCAN_LENGTHS=$(ECO_CHAINS) > $(ECO_SCAN_BAD)/$$name.log 2>&1; result=$$?; \
+		grep -E "FAIL" $(ECO_SCAN_BAD)/$$name.log; \
+		if [ $$result -ne 0 ] && grep -q "$$want" $(ECO_SCAN_BAD)/$$name.log; then \
+			echo "scan_shift refuses the $$name case, as it must"; \
+		else echo "scan_shift did not refuse $(ECO_SCAN_BAD)/$$name.v"; status=1; fi; \
+	done; exit $$status
+
+.PHONY: eco_clock_report eco_check_floorplan eco_check_floorplan_bad eco_scan_shift_bad
 
 # ECO BENCH ON THE FROZEN RTL
 # The patched bench must refuse the frozen RTL in its erratum run: the frozen re-time hold

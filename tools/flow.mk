@@ -246,7 +246,7 @@ check_floorplan: $(FLOW_OUT)/floorplan.def $(FLOW_OUT)/place.def
 	CHECK_DEF=$(FLOW_OUT)/floorplan.def CHECK_STAGE=floorplan $(CHECK_FLOORPLAN) > $(FLOW_OUT)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E "^(ok|FAIL|check_floorplan):" $(FLOW_OUT)/check_floorplan.log; \
 		test $$status -eq 0 && grep -q "meets the targets" $(FLOW_OUT)/check_floorplan.log
-	CHECK_DEF=$(FLOW_OUT)/place.def CHECK_STAGE=placed $(CHECK_FLOORPLAN) > $(FLOW_OUT)/check_placed.log 2>&1; \
+	CHECK_DEF=$(FLOW_OUT)/place.def CHECK_STAGE=placed CHECK_CHAINS=$(FROZEN_CHAINS) $(CHECK_FLOORPLAN) > $(FLOW_OUT)/check_placed.log 2>&1; \
 		status=$$?; grep -E "^(ok|FAIL|check_floorplan):" $(FLOW_OUT)/check_placed.log; \
 		test $$status -eq 0 && grep -q "meets the targets" $(FLOW_OUT)/check_placed.log
 
