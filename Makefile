@@ -45,7 +45,8 @@ ci:
 # runs, and the target fails if any of them did.
 SIGNOFF_ECO_CONFIG := signoff/sched_eco.toml
 OWN_CHECKS = clock_report clock_report_bad check_floorplan check_floorplan_bad \
-	scan_shift scan_shift_bad xprop xprop_bad slvt_share slvt_share_bad views_sdc_check views_sdc_check_bad
+	scan_shift scan_shift_bad xprop xprop_bad slvt_share slvt_share_bad views_sdc_check views_sdc_check_bad \
+	layout_digest_bad
 ECO_OWN_CHECKS = eco_clock_report eco_check_floorplan eco_check_floorplan_bad scan_shift eco_scan_shift_bad \
 	xprop slvt_share eco_views_sdc_check
 ECO_CHECK_VARS = CHECKS_OUT=build/eco/checks SCAN_NETLIST=build/eco/final/sched.v SCAN_LENGTHS=$(ECO_CHAINS) \
@@ -67,4 +68,32 @@ signoff: final views
 		$(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) \
 			> build/signoff/eco_$$check.log 2>&1 && echo "PASS  eco $$check" || { echo "FAIL  eco $$check"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory layout_digest || status=1; \
 	exit $$status
+
+# LAYOUT DIGESTS
+# SHA-256 of each design's DEF, and of its GDS with the write times zeroed, so that a
+# rebuild can be compared with a release.
+LAYOUTS = build/flow/final/sched.def build/flow/final/sched.gds build/eco/final/sched.def build/eco/final/sched.gds
+DIGEST_BAD = build/checks/layout_digest_bad
+
+.PHONY: layout_digest layout_digest_bad
+layout_digest:
+	@mkdir -p build/signoff
+	python3 scripts/layout_digest.py $(LAYOUTS) > build/signoff/layout_digest.txt
+	cat build/signoff/layout_digest.txt
+
+# A copy of the frozen GDS with other write times must give the same digest, and one
+# cut short must be refused.
+layout_digest_bad: build/flow/final/sched.gds
+	rm -rf $(DIGEST_BAD) && mkdir -p $(DIGEST_BAD)
+	python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[10:14] = bytes([7, 200, 0, 1]); \
+		open(sys.argv[2], 'wb').write(data)" build/flow/final/sched.gds $(DIGEST_BAD)/retimed.gds
+	head -c 1000000 build/flow/final/sched.gds > $(DIGEST_BAD)/cut.gds
+	python3 scripts/layout_digest.py build/flow/final/sched.gds $(DIGEST_BAD)/retimed.gds > $(DIGEST_BAD)/digests.txt
+	@cmp -s build/flow/final/sched.gds $(DIGEST_BAD)/retimed.gds && { echo "the retimed copy is unchanged"; exit 1; } || true
+	@test $$(cut -d' ' -f1 $(DIGEST_BAD)/digests.txt | sort -u | wc -l) -eq 1 \
+		|| { echo "layout_digest gives the retimed copy another digest"; exit 1; }
+	@if python3 scripts/layout_digest.py $(DIGEST_BAD)/cut.gds > $(DIGEST_BAD)/cut.log 2>&1; then \
+		echo "layout_digest did not refuse $(DIGEST_BAD)/cut.gds"; exit 1; \
+	else cat $(DIGEST_BAD)/cut.log; echo "layout_digest refuses the GDS cut short, as it must"; fi
