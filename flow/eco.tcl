@@ -205,7 +205,10 @@ foreach net [$block getNets] {
 }
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set placed_count [llength $new_insts]
 report_worst_slack -max
+# The added registers keep the scan flip-flop of the frozen flow's scan swap.
+set_dont_use [get_lib_cells */SDF*]
 repair_timing -setup -setup_margin 60 -skip_pin_swap
 report_worst_slack -max
 foreach inst [$block getInsts] {
@@ -248,7 +251,7 @@ set ::scan_nets [lsort -unique $::scan_nets]
 puts "eco: [llength $hold_cells] cells from hold repair on the scan links"
 estimate_parasitics -placement
 eco_scan_hold_report after
-free_fillers $hold_cells
+free_fillers [lrange $new_insts $placed_count end]
 legalize_new
 
 # ROUTING
