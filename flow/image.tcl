@@ -34,6 +34,7 @@ if {$units} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set name [$inst getName]
+    if {[info exists ::env(IMAGE_MARK)] && [string match $::env(IMAGE_MARK) $name]} continue
     switch -glob -- $name {
       *.u_picker.* { set group 0 }
       *.u_banks.* { set group 1 }
@@ -49,6 +50,10 @@ if {$units} {
   }
   foreach pattern {clk rst_n req* dfi* ntc* pm_* scan*} {
     select -type BTerm -name $pattern
+  }
+  # IMAGE_MARK (an instance name pattern) draws those cells in the selection colour alone.
+  if {[info exists ::env(IMAGE_MARK)]} {
+    select -type Inst -name $::env(IMAGE_MARK)
   }
 }
 
