@@ -155,6 +155,22 @@ eco-bench-frozen-rtl: eco-src
 
 .PHONY: eco-bench-frozen-rtl
 
+# PICTURE OF THE ECO'S SCAN LINKS
+# The ECO layout around the added registers, coloured by unit, with the added
+# registers in the selection colour.
+ECO_IMAGE = runs/sched_eco_scan.png
+
+$(ECO_IMAGE): $(ECO_FINAL)/sched.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_DIR) IMAGE_DEF=$< IMAGE_FILE=$(abspath $(ECO_OUT))/eco_scan.png \
+		IMAGE_UNITS=1 IMAGE_RESOLUTION=0.025 IMAGE_AREA="98 11 116 26" IMAGE_MARK='u_tables.active_param??8?*' \
+		$(OPENROAD_VIEWER) -gui -no_settings flow/image.tcl > $(ECO_OUT)/eco_image.log 2>&1
+	convert $(ECO_OUT)/eco_scan.png -alpha off -colors 64 PNG8:$@
+	test -s $@ && test $$(stat -c %s $@) -lt 1048576
+
+eco_image: $(ECO_IMAGE)
+
+.PHONY: eco_image
+
 # HAND-OFF VIEWS OF THE ECO
 # The frozen design's view rule, on the ECO's final folder. make views builds both.
 ECO_VIEW_VARS = VIEWS_FROM=$(ECO_FINAL) VIEWS=$(ECO_OUT)/views
