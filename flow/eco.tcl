@@ -222,6 +222,7 @@ puts "eco: [expr {[llength $new_insts] - [llength $new_names]}] cells from repai
 # Only the changed scan nets are left free, so that repair buffers their SI branches
 # and nothing else. Cells and margin are those of the frozen flow's hold repair.
 estimate_parasitics -placement
+set ::scan_nets [eco_scan_si_nets]
 foreach inst [$block getInsts] { $inst setDoNotTouch 1 }
 foreach net [$block getNets] {
   if {[lsearch -exact $::scan_nets $net] < 0} { $net setDoNotTouch 1 }

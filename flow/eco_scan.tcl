@@ -66,6 +66,7 @@ proc eco_scan_stitch {} {
   }
   puts "eco: scan links traced: [llength $links] among $existing scan flip-flops"
   set ::scan_nets {}
+  set ::scan_pins {}
   foreach new [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $::scan_new] {
     lassign [eco_scan_centre $new] nx ny
     set best -1
@@ -96,6 +97,7 @@ proc eco_scan_stitch {} {
     $b_si connect $qn
     lappend ::touched [$link_net getName] [$qn getName]
     lappend ::scan_nets $link_net $qn
+    lappend ::scan_pins $new $b
     set links [lreplace $links $best $best [list $a $new] [list $new $b]]
     puts [format "eco: scan link %s -> %s -> %s (%.2f um longer)" [$a getName] [$new getName] [$b getName] \
       [ord::dbu_to_microns $best_cost]]
@@ -104,15 +106,17 @@ proc eco_scan_stitch {} {
 }
 
 # hold at the changed SI pins
+# Repair may have moved an SI pin onto a net of its own, so the pins are found by cell.
 proc eco_scan_hold_report {label} {
-  foreach net $::scan_nets {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] ne "SI"} continue
-      set pin [get_pins [[$iterm getInst] getName]/SI]
-      set slack [get_property $pin slack_min_fall]
-      set rise [get_property $pin slack_min_rise]
-      if {$rise < $slack} { set slack $rise }
-      puts [format "eco: %s hold at FF %8.1f ps  %s/SI" $label $slack [[$iterm getInst] getName]]
-    }
+  foreach inst [lsort -unique $::scan_pins] {
+    set pin [get_pins [$inst getName]/SI]
+    set slack [get_property $pin slack_min]
+    puts [format "eco: %s hold at FF %8.1f ps  %s/SI" $label $slack [$inst getName]]
   }
+}
+
+proc eco_scan_si_nets {} {
+  set nets $::scan_nets
+  foreach inst $::scan_pins { lappend nets [[$inst findITerm SI] getNet] }
+  return [lsort -unique $nets]
 }
