@@ -142,3 +142,19 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 8,664 frozen, 8,677 ECO (sign-off's count)
+   * - 020 ECO with the added registers in the scan chains, on the rebuilt frozen database
+     - ECO route, whole sign-off with ``--record`` (PASS)
+     - +118.7
+     - 0
+     - +8.2
+     - 0
+     - 0 (routing passed)
+     - 8,678 (sign-off's count)
+   * - 021 ECO with the added registers kept SDFHx1, commit 3eeaa1c
+     - ECO route, whole sign-off with ``--record`` (PASS)
+     - +119.8
+     - 0
+     - +7.1
+     - 0
+     - 0 (routing passed)
+     - 8,678 (sign-off's count)

@@ -16,16 +16,16 @@ sched,timed_endpoints,46186
 sched,wire_length_um,357716
 sched_eco,bench_column_fill_pct,96
 sched_eco,bench_idle_latency_cycles,5
-sched_eco,cell_area_um2,8677.04
+sched_eco,cell_area_um2,8677.78
 sched_eco,core_area_um2,20886.7
 sched_eco,die_area_um2,21723.6
 sched_eco,excepted_endpoints,2
 sched_eco,exceptions,5
-sched_eco,hold_slack_ns,0.00818
+sched_eco,hold_slack_ns,0.007138
 sched_eco,max_delays_ns,1.25
 sched_eco,period_ns,1.25
 sched_eco,power_mw,133.761
-sched_eco,setup_slack_ns,0.119767
+sched_eco,setup_slack_ns,0.119754
 sched_eco,synth_cells,50764
-sched_eco,timed_endpoints,46202
-sched_eco,wire_length_um,358584
+sched_eco,timed_endpoints,46218
+sched_eco,wire_length_um,358696
