@@ -46,7 +46,31 @@ Writes issue out of request order. Each WR on the DFI port carries the request's
 Scan
 ----
 
-The 16 scan chains are stitched by location, 4 per channel slice, and each inverts. While ``scan_en`` is 1 the DFI, notice, ``req_ready`` and ``pm_ack`` outputs are quiet. The block must be reset after shifting before it takes traffic.
+The 16 scan chains are stitched by location, 4 per channel slice. Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, and a chain with an odd number of flip-flops inverts its data. Every register is in a chain except the two of the reset synchronizer. While ``scan_en`` is 1 the DFI, notice, ``req_ready`` and ``pm_ack`` outputs are quiet. The block must be reset after shifting before it takes traffic.
+
+The ECO adds 8 registers to chains 0, 1, 8 and 12, so the frozen design and the ECO need their own test patterns.
+
+.. list-table:: Chain lengths in flip-flops
+   :header-rows: 1
+
+   * - Chains
+     - Frozen design
+     - ECO
+   * - 0, 1, 8
+     - 679
+     - 680
+   * - 12
+     - 678
+     - 683
+   * - 3, 7, 11
+     - 680
+     - 680
+   * - 2, 4, 5, 6, 9, 10, 13, 14, 15
+     - 679
+     - 679
+   * - All 16
+     - 10,866
+     - 10,874
 
 Hand-off views
 --------------

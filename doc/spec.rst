@@ -120,7 +120,34 @@ There is one clock domain. ``rst_n`` is synchronized as data by ``reset_sync`` (
      - ``clk`` at 10 ns
      - ``scan_en`` = 1, ``rst_n`` = 1
 
-Flip-flops are swapped to SDFHx1 after the floorplan and stitched by location after the first global placement, into 16 chains of about equal length, 4 for each channel slice. SDFHx1 has only an inverted output, so each chain inverts. ``scan_en`` drives the scan flip-flops and the test enable of every clock gate through a buffer tree.
+Flip-flops are swapped to SDFHx1 after the floorplan and stitched by location after the first global placement, into 16 chains of about equal length, 4 for each channel slice. No chain may be longer than 1.05 times the shortest plus one. SDFHx1 has only an inverted output, so a chain with an odd number of flip-flops inverts its data. ``scan_en`` drives the scan flip-flops and the test enable of every clock gate through a buffer tree. Every register is in a chain except the two of ``reset_sync``.
+
+The ECO links its 8 added registers into chains 0, 1, 8 and 12 (see ECO for the write-to-read erratum below), so the two databases have different chains and need their own test patterns. Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Frozen design
+     - ECO
+   * - 0, 1
+     - 679, inverting
+     - 680, not inverting
+   * - 2, 4, 5, 6, 9, 10, 13, 14, 15
+     - 679, inverting
+     - 679, inverting
+   * - 3, 7, 11
+     - 680, not inverting
+     - 680, not inverting
+   * - 8
+     - 679, inverting
+     - 680, not inverting
+   * - 12
+     - 678, not inverting
+     - 683, inverting
+   * - All
+     - 10,866 flip-flops
+     - 10,874 flip-flops
 
 The clock gates are ICGx4 in SLVT (about 50 ps at SS) on the window entries, the tables and the log heads. An ICGx1 would take 116 to 177 ps into 46 flip-flops and break the insertion and skew limits.
 
@@ -262,9 +289,10 @@ The erratum's rule (Interface, Write-to-read turnaround across a re-time) is app
 
 - RTL: ``sched_fence`` latches the re-time hold for a RD after the last old write as the old WL + BL plus the larger tWTR_L of the two tables, in place of the old tWTR_L alone. The picker's readiness already compares the cycles since that write with this threshold, so the picker itself is unchanged. The new table's tWTR_L is read from ``active_param``, so its 8 register bits, which the frozen netlist left out as unread, come back.
 - Netlist patch: the patched RTL is synthesized with the frozen settings. Each register's next state is compared with the routed netlist's over random values of every register, port and macro output, and the registers that the RTL change assigns (``u_fence.holds[39:30]``) are taken by name as well, since a carry out of a wide sum is rarely reached at random. The fan-in cones of the changed and added registers are copied into the database up to registers and ports, and the gates left without loads are removed.
-- Layout: each new cell starts at the centre of the cells it connects to, filler cells give way in a small window around it, and it is legalized with every other cell locked. Setup is repaired on the new cells with every start cell and net held. The touched nets lose their wires and are routed again incrementally, and filler cells fill the gaps.
+- Scan: the 8 added registers are created as plain flip-flops by the patch and become SDFHx1 of their own flavour before they are placed, as in the frozen flow's scan swap. Once placed, each is linked into the chain link (from one scan flip-flop to the next) that it lengthens least, by Manhattan distance between cell centres, one register after the other. The register's SI takes the net of the next flip-flop's SI, so that the link's hold buffers stay in front of it, and the next flip-flop's SI moves to the register's QN. Its SE joins the next flip-flop's branch of the ``scan_en`` tree. Only SI pins change: no scan port is added or moved and no existing cell moves. Two registers share one link, so 7 links in 4 chains are split (see Scan chains above).
+- Layout: each new cell starts at the centre of the cells it connects to, filler cells give way in a small window around it, and it is legalized with every other cell locked. Setup is repaired on the new cells with every start cell and net held. Hold is then repaired on the changed scan nets alone, with the frozen flow's delay cells and margin of 15 ps, and every other cell and net held. The touched nets lose their wires and are routed again incrementally, and filler cells fill the gaps.
 
-The ECO has its own sign-off configuration, ``signoff/sched_eco.toml``, with the same locked limits, a ``[frozen]`` table that keeps pins, pin order, outline and placement from the frozen routed DEF, and a budget of at most 1,500 added cells.
+The ECO has its own sign-off configuration, ``signoff/sched_eco.toml``, with the same locked limits, a ``[frozen]`` table that keeps pins, pin order, outline, placement and clock tree from the frozen routed DEF, and a budget of at most 1,500 added cells.
 
 Sign-off
 --------

@@ -65,6 +65,27 @@ Weaknesses of the ECO bench:
 - A drain soon after a re-time ends the hold, since only the latest swap is tracked, and a drain waits for write data plus tWR, not tWTR_L.
 - The counts are one RD per channel and re-time, so they are small.
 
+Scan of the ECO's registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench runs on the RTL, which has no scan, so the ECO's scan stitching is covered by the project's own checks on the ECO's final netlist and layout, and by the ECO's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it covers
+   * - ``make scan_shift`` on the ECO netlist
+     - Traces every chain from ``scan_in[c]`` to ``scan_out[c]`` through buffers and inverters, holds the chains to the ECO's lengths and lets only the reset synchronizer's two registers stay outside them. A random stream is then shifted through all 16 chains at the shift clock, and each ``scan_out`` must repeat it after its chain's length with the chain's inversion, while the DFI, notice, ``req_ready`` and ``pm_ack`` outputs stay quiet.
+   * - ``make eco_scan_shift_bad``
+     - Three netlists made from the ECO's: one added register's SI left open, the SI nets of the first and last added registers exchanged, and one added register without scan pins. The trace must refuse each.
+   * - ``make eco_check_floorplan``, ``make eco_check_floorplan_bad``
+     - The ECO layout's 16 chains, their lengths and the rule that every register but the reset synchronizer's is a scan flip-flop. The ECO layout held to the frozen lengths must be refused.
+   * - ECO sign-off
+     - Setup and hold on the changed SI nets in both modes at the slow and fast corners, the ``[frozen]`` table, and equivalence with ``scan_en`` held at 0.
+
+The shift simulation checks shifting only. Capture through the new compare into the fence's ``rd_after_wr`` hold, and the stuck-at coverage of the added registers and their fan-in, need test patterns, which this project does not generate.
+
 Sustained workload
 ------------------
 
