@@ -106,7 +106,7 @@ The layout picture of the README (``runs/sched_final.png``) was drawn again from
 .. image:: sched_final.png
    :alt: final frozen layout of release 1.0, cells coloured by unit
 
-SHA-256 of the layouts that the run built, for comparison with later rebuilds: frozen GDS ``980ab37dcdd705e4``, frozen DEF ``1d580a53a6c13b6e``, ECO GDS ``330bec69bdb74178``, ECO DEF ``62fd09fa2a3388ce`` (first 16 hex digits).
+SHA-256 of the DEFs that the run built, for comparison with later rebuilds: frozen ``1d580a53a6c13b6e``, ECO ``62fd09fa2a3388ce`` (first 16 hex digits). A rebuild writes the same DEF. This record first gave the SHA-256 of the two GDS files as well (frozen ``980ab37dcdd705e4``, ECO ``330bec69bdb74178``), but a rebuild can't repeat those, because each GDS header holds the time it was written. Later releases compare the DEF and the GDS with its write times zeroed (``make layout_digest``).
 
 CI
 --
@@ -116,9 +116,9 @@ CI
 What the release commit holds
 -----------------------------
 
-The tag v1.0 is on the commit that adds this record and the README's release section. It differs from bdfb8d8 only in the README, the documents in ``doc/`` and the records in ``runs/`` other than ``runs/signoff.csv``. The sign-off reports list their inputs (the RTL, the bench, the constraints, the design files, the configurations and the build's layouts), and none of the changed files is among them or is read by a make stage.
+Release 1.0 is commit 8a1f8c5, which adds this record and the README's release section, and the release is named by that commit and this run, since the repository is handed over with its main branch only. The commit differs from bdfb8d8 only in the README, the documents in ``doc/`` and the records in ``runs/`` other than ``runs/signoff.csv``. The sign-off reports list their inputs (the RTL, the bench, the constraints, the design files, the configurations and the build's layouts), and none of the changed files is among them or is read by a make stage.
 
 Not checked
 -----------
 
-DRC on 184 of the 231 windows, power and drop with a macro model that has no power view, glitch power, and LVS against extracted devices, as in the earlier runs. ``make signoff`` was run once, on bdfb8d8, and not again on the tagged commit.
+DRC on 184 of the 231 windows, power and drop with a macro model that has no power view, glitch power, and LVS against extracted devices, as in the earlier runs. ``make signoff`` was run once, on bdfb8d8, and not again on commit 8a1f8c5.
