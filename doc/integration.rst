@@ -75,7 +75,7 @@ The ECO adds 8 registers to chains 0, 1, 8 and 12, so the frozen design and the 
 Hand-off views
 --------------
 
-Every view is written from the final layout of the frozen design, the layout that run 013 built and runs 013 and 014 signed off. ``make views`` collects them in ``build/flow/views``. The views of release 1.0 are those that the release run 019 wrote from a clean checkout of commit bdfb8d8, on a layout whose sign-off figures equal those of run 015, and their SDCs passed ``make views_sdc_check`` in that run.
+Every view is written from the final layout of the frozen design, the layout that run 013 built and runs 013 and 014 signed off. ``make views`` collects them in ``build/flow/views``. The views of release 1.1 are those that the release run 022 wrote from a clean checkout of commit 0733ffc, on a layout whose DEF is that of release 1.0 (run 019) and whose sign-off figures equal those of run 015, and their SDCs passed ``make views_sdc_check`` in that run.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ Every view is written from the final layout of the frozen design, the layout tha
      - func, written at TT
      - ``write_sdc`` of the timing model's session, without drivers. It documents the models and is not meant for the top.
 
-The ECO's views are built by the same rule from the ECO's final layout into ``build/eco/views`` (``make views`` builds both sets); those of release 1.0 come from run 019 too, and passed ``make eco_views_sdc_check`` there. The ECO adds 8 registers to one leaf of the tree and leaves the insertion and skew figures below unchanged (run 017), so the top balances either layout against the same figures. Its port budgets are those of the frozen design.
+The ECO's views are built by the same rule from the ECO's final layout into ``build/eco/views`` (``make views`` builds both sets); those of release 1.1 come from run 022 too, and passed ``make eco_views_sdc_check`` there. They differ from release 1.0's, because the ECO's 8 added registers are now scan flip-flops in the chains. The ECO adds these registers to one leaf of the tree and leaves the insertion and skew figures below unchanged (runs 017 and 022), so the top balances either layout against the same figures. Its port budgets are those of the frozen design.
 
 The port budgets of the source SDCs are counted from the mean clock arrival of the block's registers, which a script of the sign-off computes when the SDC is read. The written SDCs replace it with the register whose arrival is nearest that mean at SS (``u_chan[1].u_channel.u_banks.since_act[52]$_SDFFE_PP0P_/CLK``) as ``-reference_pin``. ``make views_sdc_check`` reads each written SDC alone on the final DEF at SS and requires the worst setup and hold slack, and the slack of every port, to match its source SDC within 0.01 ps. ``make views_sdc_check_bad`` shows that it refuses a copy with the budget of one DFI output moved by 25 ps.
 

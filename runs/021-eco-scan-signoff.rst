@@ -161,5 +161,7 @@ The picture (``make eco_image``) shows the ECO layout from x = 98 to 116 um and 
 Not checked
 -----------
 
+- The ECO stage repairs and reports hold in the func mode only. A shift-mode session in the flow's timer would leave the gated registers unclocked, because the kit's clock gates carry a condition on their clock arc that the timer reads as a constant once ``scan_en`` is held at 1 (seen in a trial session on this layout, in which every one of the 228 gates lost its clock arc). The sign-off timed both modes, and gives the shift-mode figures above.
+
 - Capture through the added registers and the stuck-at coverage of their fan-in need test patterns, which the project does not generate. The shift simulation checks shifting only.
 - DRC ran on 47 of 231 windows, and power and drop rest on a typical-only macro model, as in the earlier runs.

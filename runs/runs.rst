@@ -158,3 +158,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 8,678 (sign-off's count)
+   * - 022 release 1.1 from a clean checkout of commit 0733ffc
+     - both layouts rebuilt, both whole sign-offs and release runs (PASS, PASS)
+     - +119.1 frozen, +119.8 ECO
+     - 0
+     - +10.5 frozen, +7.1 ECO
+     - 0
+     - 0 (routing passed)
+     - 8,664 frozen, 8,678 ECO (sign-off's count)
