@@ -7,8 +7,14 @@ FLOW_THREADS ?= 8
 PNR_EXE := /usr/local/bin/laypnr
 OPENROAD_VIEWER := openroad
 
-RTL_FILES = $(filter %/sched_pkg.sv,$(wildcard rtl/*.sv)) $(sort $(filter-out %/sched_pkg.sv,$(wildcard rtl/*.sv)))
-FLOW_SCRIPTS = flow/config.mk flow/parasitics.tcl flow/outline.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+RTL_DIR ?= rtl
+RTL_FILES = $(filter %/sched_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)) $(sort $(filter-out %/sched_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
+FLOW_CONFIG ?= flow/config.mk
+FUNC_SDC_FILE ?= constraints/sched_func.sdc
+SHIFT_SDC_FILE ?= constraints/sched_shift.sdc
+FLOW_CHAINS ?= $(FROZEN_CHAINS)
+CHECK_FLOW_CONFIG ?= flow/config.mk
+FLOW_SCRIPTS = $(FLOW_CONFIG) flow/parasitics.tcl flow/outline.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl flow/report_place.tcl
 CTS_SCRIPTS = flow/clock_trunk.tcl flow/clock_repair.tcl
 ORFS_LOGS = $(ORFS_WORK)/logs/asap7/sched/base
@@ -18,7 +24,7 @@ KIT_DIR = $(FLOW_HOME)/platforms/asap7
 ORFS_WORK = $(abspath $(FLOW_OUT))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/sched/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_OUT))/synth/sched.v \
 	CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)" CLOCK_TAP_OPTIONS="$(CLOCK_TAP_OPTIONS)"
@@ -42,13 +48,13 @@ FORCE:
 comma := ,
 
 # SYNTHESIS
-$(FLOW_OUT)/stamps/synth: $(RTL_FILES) tools/synth.tcl constraints/sched_func.sdc FORCE
+$(FLOW_OUT)/stamps/synth: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC_FILE) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/synth/sched.v: $(FLOW_OUT)/stamps/synth
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
 	rm -rf $(FLOW_OUT)/synth && mkdir -p $(FLOW_OUT)/synth
-	gatesyn tools/synth.tcl $(FLOW_OUT)/synth constraints/sched_func.sdc $(RTL_FILES) \
+	gatesyn tools/synth.tcl $(FLOW_OUT)/synth $(FUNC_SDC_FILE) $(RTL_FILES) \
 		> $(FLOW_OUT)/synth/synth.log 2>&1 || { tail -30 $(FLOW_OUT)/synth/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001|Warning" $(FLOW_OUT)/synth/synth.log || true
 	tclsh tools/unit_cells.tcl $(FLOW_OUT)/synth > $(FLOW_OUT)/synth/unit_cells.log 2>&1 \
@@ -58,13 +64,13 @@ $(FLOW_OUT)/synth/sched.v: $(FLOW_OUT)/stamps/synth
 synth: $(FLOW_OUT)/synth/sched.v
 
 # FLOORPLAN
-$(FLOW_OUT)/stamps/floorplan: $(FLOW_OUT)/synth/sched.v $(FLOW_SCRIPTS) constraints/sched_func.sdc FORCE
+$(FLOW_OUT)/stamps/floorplan: $(FLOW_OUT)/synth/sched.v $(FLOW_SCRIPTS) $(FUNC_SDC_FILE) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/floorplan.def: $(FLOW_OUT)/stamps/floorplan
 	rm -rf $(ORFS_WORK) && mkdir -p $(ORFS_RESULTS)
 	cp $(FLOW_OUT)/synth/sched.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/sched_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC_FILE) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	ODB_FILE=$(ORFS_RESULTS)/2_floorplan.odb DEF_FILE=$(abspath $@) $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
 
@@ -86,7 +92,7 @@ place: $(FLOW_OUT)/place.def
 # CLOCK TREE
 # The tree builder's options are stamped as values, so that other edits of this file
 # leave the tree alone.
-$(FLOW_OUT)/stamps/cts: $(FLOW_OUT)/stamps/place $(FLOW_OUT)/place.def flow/config.mk $(CTS_SCRIPTS) constraints/sched_func.sdc FORCE
+$(FLOW_OUT)/stamps/cts: $(FLOW_OUT)/stamps/place $(FLOW_OUT)/place.def $(FLOW_CONFIG) $(CTS_SCRIPTS) $(FUNC_SDC_FILE) FORCE
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(filter-out FORCE,$^); echo 'tree $(CLOCK_TREE_OPTIONS) taps $(CLOCK_TAP_OPTIONS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -145,9 +151,9 @@ VIEWS_FROM ?= $(FINAL)
 VIEWS ?= $(FLOW_OUT)/views
 VIEW_ENV = VIEW_DIR=$(abspath $(VIEWS)) PLATFORM_DIR=$(KIT_DIR)
 
-$(VIEWS)/sched.lef: $(VIEWS_FROM)/sched.def flow/views.tcl constraints/sched_func.sdc constraints/sched_shift.sdc
+$(VIEWS)/sched.lef: $(VIEWS_FROM)/sched.def flow/views.tcl $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	grep -v "^set_driving_cell" constraints/sched_func.sdc > $(VIEWS)/sched_views.sdc
+	grep -v "^set_driving_cell" $(FUNC_SDC_FILE) > $(VIEWS)/sched_views.sdc
 	cp $(VIEWS_FROM)/sched.v $(VIEWS_FROM)/sched.gds $(VIEWS)/
 	for corner in ss tt ff; do cp $(VIEWS_FROM)/sched_$$corner.spef $(VIEWS)/; done
 	for corner in SS FF TT; do \
@@ -155,9 +161,10 @@ $(VIEWS)/sched.lef: $(VIEWS_FROM)/sched.def flow/views.tcl constraints/sched_fun
 			$(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	done
-	for mode in func shift; do \
+	for mode in func:$(FUNC_SDC_FILE) shift:$(SHIFT_SDC_FILE); do \
+		sdc=$${mode#*:}; mode=$${mode%%:*}; \
 		$(VIEW_ENV) VIEW_CORNER=SS VIEW_MODE=$$mode VIEW_DEF=$(abspath $(VIEWS_FROM))/sched.def \
-		VIEW_SDC=$(abspath constraints/sched_$$mode.sdc) \
+		VIEW_SDC=$(abspath .)/$$sdc \
 			$(OPENROAD_VIEWER) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS)/views_$$mode.log 2>&1; \
 		test -s $(VIEWS)/sched_$$mode.sdc || { tail -20 $(VIEWS)/views_$$mode.log; exit 1; }; \
 	done
@@ -173,7 +180,9 @@ SDC_CHECK_DIR = $(VIEWS)/sdc_check
 SDC_CHECK = PLATFORM_DIR=$(KIT_DIR) CHECK_CORNER=SS CHECK_DEF=$(VIEWS_FROM)/sched.def CHECK_SPEF=$(VIEWS)/sched_ss.spef \
 	$(OPENROAD_VIEWER) -threads $(FLOW_THREADS) -exit scripts/views_sdc_check.tcl
 
-$(SDC_CHECK_DIR)/%.figures: constraints/sched_%.sdc $(VIEWS)/sched.lef scripts/views_sdc_check.tcl
+$(SDC_CHECK_DIR)/func.figures: $(FUNC_SDC_FILE)
+$(SDC_CHECK_DIR)/shift.figures: $(SHIFT_SDC_FILE)
+$(SDC_CHECK_DIR)/%.figures: $(VIEWS)/sched.lef scripts/views_sdc_check.tcl
 	@mkdir -p $(SDC_CHECK_DIR)
 	CHECK_SDC=$< CHECK_FIGURES=$@.new $(SDC_CHECK) > $(SDC_CHECK_DIR)/$*_source.log 2>&1 \
 		|| { tail -20 $(SDC_CHECK_DIR)/$*_source.log; exit 1; }
@@ -201,7 +210,7 @@ views_sdc_check_bad: $(SDC_CHECK_DIR)/func.figures
 # CLOCK REPORT
 # Insertion delay and skew at SS, TT and FF on the final layout. The bad case
 # tightens the limits and must be refused.
-CLOCK_REPORT = CLOCK_DEF=$(FINAL)/sched.def CLOCK_SDC=constraints/sched_func.sdc PLATFORM_DIR=$(KIT_DIR) \
+CLOCK_REPORT = CLOCK_DEF=$(FINAL)/sched.def CLOCK_SDC=$(FUNC_SDC_FILE) PLATFORM_DIR=$(KIT_DIR) \
 	CLOCK_SPEF_SS=$(FINAL)/sched_ss.spef CLOCK_SPEF_TT=$(FINAL)/sched_tt.spef CLOCK_SPEF_FF=$(FINAL)/sched_ff.spef \
 	$(OPENROAD_VIEWER) -exit scripts/clock_report.tcl
 
@@ -228,7 +237,7 @@ image: $(FLOW_OUT)/place.png
 
 # The README's picture of the final layout, with the cells coloured by unit. The GUI
 # writes RGBA, and the alpha channel is dropped to keep the file under 1 MB.
-FINAL_IMAGE = runs/sched_final.png
+FINAL_IMAGE ?= runs/sched_final.png
 
 $(FINAL_IMAGE): $(FINAL)/sched.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_DIR) IMAGE_DEF=$< IMAGE_FILE=$(abspath $(FLOW_OUT))/final_units.png \
@@ -240,13 +249,13 @@ final_image: $(FINAL_IMAGE)
 
 # FLOORPLAN CHECK
 # Passes only on exit 0 and the script's closing line.
-CHECK_FLOORPLAN = FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD_VIEWER) -exit scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = FLOW_CONFIG="$(CHECK_FLOW_CONFIG)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD_VIEWER) -exit scripts/check_floorplan.tcl
 
 check_floorplan: $(FLOW_OUT)/floorplan.def $(FLOW_OUT)/place.def
 	CHECK_DEF=$(FLOW_OUT)/floorplan.def CHECK_STAGE=floorplan $(CHECK_FLOORPLAN) > $(FLOW_OUT)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E "^(ok|FAIL|check_floorplan):" $(FLOW_OUT)/check_floorplan.log; \
 		test $$status -eq 0 && grep -q "meets the targets" $(FLOW_OUT)/check_floorplan.log
-	CHECK_DEF=$(FLOW_OUT)/place.def CHECK_STAGE=placed CHECK_CHAINS=$(FROZEN_CHAINS) $(CHECK_FLOORPLAN) > $(FLOW_OUT)/check_placed.log 2>&1; \
+	CHECK_DEF=$(FLOW_OUT)/place.def CHECK_STAGE=placed CHECK_CHAINS=$(FLOW_CHAINS) $(CHECK_FLOORPLAN) > $(FLOW_OUT)/check_placed.log 2>&1; \
 		status=$$?; grep -E "^(ok|FAIL|check_floorplan):" $(FLOW_OUT)/check_placed.log; \
 		test $$status -eq 0 && grep -q "meets the targets" $(FLOW_OUT)/check_placed.log
 
