@@ -18,6 +18,7 @@ include tools/checks.mk
 include model/model.mk
 include eco/eco.mk
 include tools/eco.mk
+include speed/speed.mk
 
 # FUNCTION
 # Testbench runs, coverage and mutants on the RTL, as sign-off runs them.

@@ -1,6 +1,6 @@
 # Holds a floorplan or placed DEF of sched to the floorplan and scan targets.
 # Environment: CHECK_DEF (the DEF), CHECK_STAGE (floorplan or placed), FLOW_CONFIG
-# (flow/config.mk) and PLATFORM_DIR; for a placed DEF also CHECK_CHAINS, the database's
+# (flow/config.mk, or a list of files) and PLATFORM_DIR; for a placed DEF also CHECK_CHAINS, the database's
 # chain lengths, comma-separated from chain 0. Every finding is printed; any finding fails.
 set failures 0
 proc fail {text} {
@@ -28,14 +28,17 @@ if {$stage eq "placed" && (![info exists ::env(CHECK_CHAINS)] || ![regexp {^\d+(
 }
 
 # SETTINGS
+# A later file of the list overrides an earlier one, as make's include does.
 set settings {}
-set in [open $::env(FLOW_CONFIG)]
-foreach line [split [read $in] \n] {
-  if {[regexp {^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach config $::env(FLOW_CONFIG) {
+  set in [open $config]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $in
 }
-close $in
 proc setting {name} {
   global settings
   if {![dict exists $settings $name]} {
