@@ -48,11 +48,54 @@ def file_digest(path):
     return digest.hexdigest()
 
 
-for path in sys.argv[1:]:
+def digest_line(path):
     if path.endswith(".gds"):
         value, stamps = gds_digest(path)
-        print(f"{value}  {path} (SHA-256 with the time stamps of {stamps} records zeroed)")
-    else:
-        print(f"{file_digest(path)}  {path}")
-if len(sys.argv) < 2:
+        return value, f"{value}  {path} (SHA-256 with the time stamps of {stamps} records zeroed)"
+    value = file_digest(path)
+    return value, f"{value}  {path}"
+
+
+# RELEASE COMPARISON
+# With --against FILE, each layout that FILE names must have the digest given there.
+arguments = sys.argv[1:]
+against = None
+if arguments[:1] == ["--against"]:
+    if len(arguments) < 2:
+        sys.exit("layout_digest: --against needs a file")
+    against = arguments[1]
+    arguments = arguments[2:]
+if not arguments:
     sys.exit("layout_digest: no layout given")
+
+digests = {}
+for path in arguments:
+    value, line = digest_line(path)
+    digests[path] = value
+    print(line)
+
+if against is not None:
+    wanted = {}
+    with open(against) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 2 or len(fields[0]) != 64:
+                sys.exit(f"layout_digest: {against} line {number} is not a digest and a path")
+            wanted[fields[1]] = fields[0]
+    if not wanted:
+        sys.exit(f"layout_digest: {against} names no layout")
+    failures = 0
+    for path, value in wanted.items():
+        if path not in digests:
+            print(f"FAIL {path} is in {against} but was not given")
+            failures += 1
+        elif digests[path] != value:
+            print(f"FAIL {path} has {digests[path][:16]}, the release has {value[:16]}")
+            failures += 1
+        else:
+            print(f"ok   {path} is the release's ({value[:16]})")
+    if failures:
+        sys.exit(f"layout_digest: {failures} of {len(wanted)} layouts differ from {against}")
+    print(f"layout_digest: all {len(wanted)} layouts equal {against}")
