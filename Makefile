@@ -41,8 +41,9 @@ ci:
 	bash .ci/checks.sh
 
 # SIGN-OFF
-# Rebuilds the frozen layout and the ECO on it, with the hand-off views of both, runs the
-# whole sign-off of each, then the project's own checks on each final netlist. Every step
+# Rebuilds the frozen layout, the ECO on it and the 1,000 MHz grade, with the hand-off
+# views of each, runs the whole sign-off of each, then the project's own checks on each
+# final netlist, and compares the frozen and ECO layouts with release 1.1. Every step
 # runs, and the target fails if any of them did.
 SIGNOFF_ECO_CONFIG := signoff/sched_eco.toml
 OWN_CHECKS = clock_report clock_report_bad check_floorplan check_floorplan_bad \
@@ -54,7 +55,7 @@ ECO_CHECK_VARS = CHECKS_OUT=build/eco/checks SCAN_NETLIST=build/eco/final/sched.
 	SLVT_DESIGN=build/eco/final/sched.v \
 	XPROP_RTL_DIR=build/eco/src/rtl XPROP_NETLIST=build/eco/final/sched.v
 
-signoff: final views
+signoff: final views s1000-final s1000-views
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sched -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/sched.log; \
@@ -69,24 +70,34 @@ signoff: final views
 		$(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) \
 			> build/signoff/eco_$$check.log 2>&1 && echo "PASS  eco $$check" || { echo "FAIL  eco $$check"; status=1; }; \
 	done; \
+	signoff run $(SIGNOFF_1000_CONFIG) --out build/signoff/sched_1000 -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/sched_1000.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for check in $(S1000_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory s1000-$$check > build/signoff/s1000_$$check.log 2>&1 \
+			&& echo "PASS  s1000 $$check" || { echo "FAIL  s1000 $$check"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory layout_digest || status=1; \
 	exit $$status
 
 # LAYOUT DIGESTS
-# SHA-256 of each design's DEF, and of its GDS with the write times zeroed, so that a
-# rebuild can be compared with a release.
-LAYOUTS = build/flow/final/sched.def build/flow/final/sched.gds build/eco/final/sched.def build/eco/final/sched.gds
+# SHA-256 of each design's DEF, and of its GDS with the write times zeroed. The frozen
+# and ECO layouts must equal release 1.1's, since the speed grade changes nothing that
+# their builds read.
+RELEASE_DIGESTS = runs/release-1.1.sha256
+LAYOUTS = build/flow/final/sched.def build/flow/final/sched.gds build/eco/final/sched.def build/eco/final/sched.gds \
+	$(S1000_OUT)/flow/final/sched.def $(S1000_OUT)/flow/final/sched.gds
 DIGEST_BAD = build/checks/layout_digest_bad
 
 .PHONY: layout_digest layout_digest_bad
 layout_digest:
 	@mkdir -p build/signoff
-	python3 scripts/layout_digest.py $(LAYOUTS) > build/signoff/layout_digest.txt
-	cat build/signoff/layout_digest.txt
+	python3 scripts/layout_digest.py --against $(RELEASE_DIGESTS) $(LAYOUTS) > build/signoff/layout_digest.txt; \
+		status=$$?; cat build/signoff/layout_digest.txt; exit $$status
 
-# A copy of the frozen GDS with other write times must give the same digest, and one
-# cut short must be refused.
-layout_digest_bad: build/flow/final/sched.gds
+# A copy of the frozen GDS with other write times must give the same digest, one cut
+# short must be refused, and a frozen DEF with one placement moved must fail the
+# release comparison.
+layout_digest_bad: build/flow/final/sched.gds build/flow/final/sched.def
 	rm -rf $(DIGEST_BAD) && mkdir -p $(DIGEST_BAD)
 	python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[10:14] = bytes([7, 200, 0, 1]); \
 		open(sys.argv[2], 'wb').write(data)" build/flow/final/sched.gds $(DIGEST_BAD)/retimed.gds
@@ -98,3 +109,12 @@ layout_digest_bad: build/flow/final/sched.gds
 	@if python3 scripts/layout_digest.py $(DIGEST_BAD)/cut.gds > $(DIGEST_BAD)/cut.log 2>&1; then \
 		echo "layout_digest did not refuse $(DIGEST_BAD)/cut.gds"; exit 1; \
 	else cat $(DIGEST_BAD)/cut.log; echo "layout_digest refuses the GDS cut short, as it must"; fi
+	sed -E '0,/ \+ PLACED \( ([0-9]+) /s// + PLACED ( 1\1 /' build/flow/final/sched.def > $(DIGEST_BAD)/moved.def
+	@cmp -s build/flow/final/sched.def $(DIGEST_BAD)/moved.def && { echo "the moved copy is unchanged"; exit 1; } || true
+	grep "build/flow/final/sched.def" $(RELEASE_DIGESTS) | sed 's|build/flow/final/sched.def|$(DIGEST_BAD)/moved.def|' \
+		> $(DIGEST_BAD)/release.sha256
+	@if python3 scripts/layout_digest.py --against $(DIGEST_BAD)/release.sha256 $(DIGEST_BAD)/moved.def > $(DIGEST_BAD)/moved.log 2>&1; then \
+		echo "layout_digest did not refuse $(DIGEST_BAD)/moved.def"; exit 1; \
+	elif grep -q "^FAIL .*moved.def has" $(DIGEST_BAD)/moved.log; then \
+		grep "^FAIL" $(DIGEST_BAD)/moved.log; echo "layout_digest refuses the frozen DEF with a moved cell, as it must"; \
+	else cat $(DIGEST_BAD)/moved.log; echo "layout_digest failed on $(DIGEST_BAD)/moved.def for another reason"; exit 1; fi

@@ -1,10 +1,14 @@
 include = "signoff/sched_1000.limits.toml"
-design = "build/s1000/design.json"
+design = "$grade/design.json"
+
+# A trial layout in another build folder is judged with -D grade=FOLDER.
+[vars]
+grade = "build/s1000"
 
 [files]
-synth = "build/s1000/flow/synth/sched.v"
-def = "build/s1000/flow/final/sched.def"
-gds = "build/s1000/flow/final/sched.gds"
+synth = "$grade/flow/synth/sched.v"
+def = "$grade/flow/final/sched.def"
+gds = "$grade/flow/final/sched.gds"
 
 # OUTLINE OF THE 800 MHZ BLOCK
 # The grade takes the frozen block's places in the floorplan above it, so its die,
@@ -56,7 +60,7 @@ load_ff = 5
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["build/s1000/src/rtl/sim/fakeregfile_32x46.v"]
+model = ["$grade/src/rtl/sim/fakeregfile_32x46.v"]
 
 [[crossing]]
 scheme = "synchroniser"

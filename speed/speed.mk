@@ -25,6 +25,7 @@ s1000-src: $(S1000_OUT)/design.json
 # sources, flow settings and constraints.
 S1000_CHAINS ?= 0,0,0,0,0,0,0,0,0,0,0,0,0,0,0,0
 S1000_FLOW_VARS = FLOW_OUT=$(S1000_OUT)/flow RTL_DIR=$(S1000_SRC)/rtl FLOW_CONFIG=flow/config_1000.mk \
+	CTS_SCRIPTS="flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_repair_1000.tcl" \
 	FUNC_SDC_FILE=constraints/sched_1000_func.sdc FLOW_CHAINS=$(S1000_CHAINS) \
 	CHECK_FLOW_CONFIG="flow/config.mk flow/config_1000.mk" FINAL_IMAGE=runs/sched_1000_final.png
 S1000_FLOW = $(MAKE) --no-print-directory $(S1000_FLOW_VARS)
@@ -33,3 +34,34 @@ S1000_FLOW = $(MAKE) --no-print-directory $(S1000_FLOW_VARS)
 
 s1000-synth s1000-place s1000-cts s1000-route s1000-final: s1000-src
 	$(S1000_FLOW) $(patsubst s1000-%,%,$@)
+
+.PHONY: s1000-views s1000-image s1000-equivalence s1000-check-floorplan s1000-early
+
+s1000-views: s1000-final
+	$(S1000_FLOW) $(S1000_OUT)/flow/views/sched.lef
+
+s1000-image: s1000-final
+	$(S1000_FLOW) final_image
+
+s1000-equivalence s1000-check-floorplan: s1000-place
+	$(S1000_FLOW) $(patsubst s1000-check-floorplan,check_floorplan,$(patsubst s1000-%,%,$@))
+
+s1000-early: s1000-place
+	signoff run $(SIGNOFF_1000_CONFIG) --early $(S1000_OUT)/flow/place.def --out build/signoff/s1000_early -j $(SIGNOFF_JOBS)
+
+# OWN CHECKS ON THE SPEED GRADE
+# The frozen design's checks, on the grade's final layout, netlist and RTL, with its
+# own chain lengths.
+SIGNOFF_1000_CONFIG := signoff/sched_1000.toml
+S1000_FINAL = $(S1000_OUT)/flow/final
+S1000_CHECK_VARS = $(S1000_FLOW_VARS) CHECKS_OUT=$(S1000_OUT)/checks SCAN_NETLIST=$(S1000_FINAL)/sched.v \
+	SCAN_LENGTHS=$(S1000_CHAINS) SLVT_DESIGN=$(S1000_FINAL)/sched.v \
+	XPROP_RTL_DIR=$(S1000_SRC)/rtl XPROP_NETLIST=$(S1000_FINAL)/sched.v
+S1000_OWN_CHECKS = clock_report check_floorplan scan_shift scan_shift_bad xprop slvt_share views_sdc_check
+
+.PHONY: s1000-own-checks $(addprefix s1000-,$(S1000_OWN_CHECKS))
+
+$(addprefix s1000-,$(S1000_OWN_CHECKS)): s1000-src
+	$(MAKE) --no-print-directory $(S1000_CHECK_VARS) $(patsubst s1000-%,%,$@)
+
+s1000-own-checks: $(addprefix s1000-,$(S1000_OWN_CHECKS))
