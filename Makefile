@@ -19,6 +19,7 @@ include model/model.mk
 include eco/eco.mk
 include tools/eco.mk
 include speed/speed.mk
+include tools/speed.mk
 
 # FUNCTION
 # Testbench runs, coverage and mutants on the RTL, as sign-off runs them.

@@ -42,5 +42,12 @@ step eco_bench signoff_step build/ci/eco_bench_verdict.log make eco-bench
 step eco_bench_frozen_rtl make eco-bench-frozen-rtl
 step eco_model_test make eco-model-test
 
+# 1,000 MHz grade: its function with the locked and the directed bench, placement, floorplan, early check and equivalence
+step s1000_function signoff_step build/ci/s1000_function_verdict.log make s1000-function
+step s1000_place make s1000-place
+step s1000_floorplan make s1000-check-floorplan
+step s1000_early signoff_step build/ci/s1000_early_verdict.log make s1000-early
+step s1000_equivalence make s1000-equivalence
+
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -58,6 +58,14 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# DIRECTED BENCH
+# A table write at the head of the decoder in the first cycle of pm_req, and one in the
+# cycle before, for each kind of table; the locked bench is unchanged.
+[[extra_bench]]
+top = "sched_mode_write_tb"
+files = ["tests/bench/sched_mode_write_tb.sv", "$grade/src/rtl/sim/fakeregfile_32x46.v", "$grade/src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
+plusargs = ["+lead=1", "+lead=0"]
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["$grade/src/rtl/sim/fakeregfile_32x46.v"]

@@ -65,3 +65,11 @@ $(addprefix s1000-,$(S1000_OWN_CHECKS)): s1000-src
 	$(MAKE) --no-print-directory $(S1000_CHECK_VARS) $(patsubst s1000-%,%,$@)
 
 s1000-own-checks: $(addprefix s1000-,$(S1000_OWN_CHECKS))
+
+# FUNCTION OF THE GRADE
+# The locked bench and the directed mode-change bench on the grade's RTL, with coverage
+# and mutants, as sign-off runs them.
+.PHONY: s1000-function
+
+s1000-function: s1000-src
+	signoff run $(SIGNOFF_1000_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/s1000_function -j $(SIGNOFF_JOBS)
