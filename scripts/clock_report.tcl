@@ -1,5 +1,6 @@
 # Clock insertion delay and skew of sched at SS, TT and FF, from a DEF and one SPEF
-# a corner. Sinks are the clock pins of every register, clock gate and macro.
+# a corner. Sinks are the clock pins of every register, clock gate and macro, also
+# listed by channel slice.
 # Environment: CLOCK_DEF, CLOCK_SPEF_SS, CLOCK_SPEF_TT, CLOCK_SPEF_FF (a file, or
 # "placement" for estimates), CLOCK_SDC, PLATFORM_DIR; CLOCK_MAX_INSERTION (ps,
 # 350) and CLOCK_MAX_SKEW_LIMIT (ps, 80) may tighten the limits.
@@ -122,6 +123,15 @@ foreach corner $corners {
     if {![dict size $part]} continue
     set values [dict values $part]
     puts [format "%-6s %-9s %6d %8.1f %8.1f" $corner $group [dict size $part] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  # Each channel slice's own sinks, for the balance of its local tree
+  foreach slice {0 1 2 3} {
+    set part [dict filter $times key "u_chan\\\[$slice\\\]*"]
+    if {![dict size $part]} continue
+    set values [dict values $part]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "%-6s %-9s %6d %8.1f %8.1f %8.1f" $corner "slice $slice" [dict size $part] $low $high [expr {$high - $low}]]
   }
   set ranked [lsort -real -stride 2 -index 1 $times]
   lassign [lrange $ranked 0 1] first_pin earliest
