@@ -7,11 +7,13 @@ SIGNOFF_JOBS ?= 8
 all: place
 
 # SCAN CHAINS
-# Lengths of the 16 chains, chain 0 first: as the frozen flow stitches them, and with the
-# ECO's 8 added registers linked in. The scan shift and floorplan checks hold each
-# database to its own, since their test patterns differ.
+# Lengths of the 16 chains, chain 0 first: as the frozen flow stitches them, with the
+# ECO's 8 added registers linked in, and as the 1,000 MHz grade's flow stitches its own.
+# The scan shift and floorplan checks hold each database to its own, since their test
+# patterns differ.
 FROZEN_CHAINS := 679,679,679,680,679,679,679,680,679,679,679,680,678,679,679,679
 ECO_CHAINS := 680,680,679,680,679,679,679,680,680,679,679,680,683,679,679,679
+S1000_CHAINS := 680,681,681,681,680,681,681,681,680,681,681,681,680,680,680,681
 
 include tools/flow.mk
 include tools/checks.mk

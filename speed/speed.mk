@@ -23,16 +23,20 @@ s1000-src: $(S1000_OUT)/design.json
 # SPEED GRADE LAYOUT
 # The frozen design's flow rules, run again in a folder of the grade's own with its
 # sources, flow settings and constraints.
-S1000_CHAINS ?= 0,0,0,0,0,0,0,0,0,0,0,0,0,0,0,0
 S1000_FLOW_VARS = FLOW_OUT=$(S1000_OUT)/flow RTL_DIR=$(S1000_SRC)/rtl FLOW_CONFIG=flow/config_1000.mk \
 	CTS_SCRIPTS="flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_repair_1000.tcl" \
+	PLACE_SCRIPTS="flow/pins_1000.tcl flow/scan_stitch.tcl flow/report_place.tcl build/flow/place.def" \
 	FUNC_SDC_FILE=constraints/sched_1000_func.sdc FLOW_CHAINS=$(S1000_CHAINS) \
 	CHECK_FLOW_CONFIG="flow/config.mk flow/config_1000.mk" FINAL_IMAGE=runs/sched_1000_final.png
 S1000_FLOW = $(MAKE) --no-print-directory $(S1000_FLOW_VARS)
 
 .PHONY: s1000-synth s1000-place s1000-cts s1000-route s1000-final
 
-s1000-synth s1000-place s1000-cts s1000-route s1000-final: s1000-src
+s1000-synth: s1000-src
+	$(S1000_FLOW) synth
+
+# The grade's pins are read from the frozen placed layout.
+s1000-place s1000-cts s1000-route s1000-final: s1000-src build/flow/place.def
 	$(S1000_FLOW) $(patsubst s1000-%,%,$@)
 
 .PHONY: s1000-views s1000-image s1000-equivalence s1000-check-floorplan s1000-early
