@@ -66,6 +66,13 @@ top = "sched_mode_write_tb"
 files = ["tests/bench/sched_mode_write_tb.sv", "$grade/src/rtl/sim/fakeregfile_32x46.v", "$grade/src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
 plusargs = ["+lead=1", "+lead=0"]
 
+# The grade against the ECO's RTL, cycle for cycle at every port, under random traffic
+# with refills from the SRAMs, table writes, mode changes and a reset.
+[[extra_bench]]
+top = "sched_lockstep_tb"
+files = ["tests/bench/sched_lockstep_tb.sv", "$grade/reference/eco_sched.sv", "$grade/reference/eco_sched_channel.sv", "$grade/reference/eco_sched_decode.sv", "$grade/reference/eco_sched_picker.sv", "$grade/reference/eco_sched_queue.sv", "$grade/src/rtl/sim/fakeregfile_32x46.v", "$grade/src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["$grade/src/rtl/sim/fakeregfile_32x46.v"]

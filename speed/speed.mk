@@ -1,10 +1,11 @@
 # SPEED GRADE SOURCES
 # The 1,000 MHz grade starts from the ECO's patched copy and adds its own patches on a
-# copy of that, so that neither the frozen RTL nor the ECO's copy changes.
+# copy of that, so that neither the frozen RTL nor the ECO's copy changes. The lockstep
+# bench gets the ECO's changed modules under names of their own as its reference.
 S1000_OUT ?= build/s1000
 S1000_SRC = $(S1000_OUT)/src
 S1000_PATCHES = $(wildcard speed/rtl.patch)
-S1000_INPUTS = $(ECO_OUT)/stamps/src $(S1000_PATCHES) scripts/speed_design.py
+S1000_INPUTS = $(ECO_OUT)/stamps/src $(S1000_PATCHES) scripts/speed_design.py tests/bench/rename_reference.py
 
 .PHONY: s1000-src
 
@@ -17,6 +18,8 @@ $(S1000_OUT)/design.json: $(S1000_OUT)/stamps/src $(ECO_OUT)/design.json
 	for patch in $(S1000_PATCHES); do patch -p1 -s -d $(S1000_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/speed_design.py $(S1000_SRC)/design.json $@ --prefix $(S1000_SRC) --period 1.0 \
 		--config flow/config_1000.mk --sdc constraints/sched_1000_func.sdc
+	rm -rf $(S1000_OUT)/reference
+	python3 tests/bench/rename_reference.py $(ECO_SRC)/rtl $(S1000_OUT)/reference
 
 s1000-src: $(S1000_OUT)/design.json
 
