@@ -184,7 +184,7 @@ $(SDC_CHECK_DIR)/func.figures: $(FUNC_SDC_FILE)
 $(SDC_CHECK_DIR)/shift.figures: $(SHIFT_SDC_FILE)
 $(SDC_CHECK_DIR)/%.figures: $(VIEWS)/sched.lef scripts/views_sdc_check.tcl
 	@mkdir -p $(SDC_CHECK_DIR)
-	CHECK_SDC=$< CHECK_FIGURES=$@.new $(SDC_CHECK) > $(SDC_CHECK_DIR)/$*_source.log 2>&1 \
+	CHECK_SDC=$(if $(filter func,$*),$(FUNC_SDC_FILE),$(SHIFT_SDC_FILE)) CHECK_FIGURES=$@.new $(SDC_CHECK) > $(SDC_CHECK_DIR)/$*_source.log 2>&1 \
 		|| { tail -20 $(SDC_CHECK_DIR)/$*_source.log; exit 1; }
 	grep "^views_sdc_check" $(SDC_CHECK_DIR)/$*_source.log
 	mv $@.new $@
