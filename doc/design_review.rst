@@ -148,3 +148,78 @@ These cases were found by the protocol model and by writing the RTL, after both 
      - serious
      - The write waits for empty queues, no burst in flight and no mode change.
      - ``config`` (write to the active table under traffic)
+
+Review of the speed grade plan
+------------------------------
+
+One review of the 1,000 MHz grade's plan checked it against the requirements, its locked limits and the released design's specification, interface, bench and worst paths. Its rows are numbered S1 to S5 within this section. The specification's section on the speed grade carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One more register stage on the request path, or readiness built two cycles ahead. With the reset table (tRP 12, tRCD 12), a row-miss read expects PRE, ACT and RD at +5, +17 and +29 after the accept, and six stages give +6, +18 and +30. With tRP = tRCD = 2, two-cycle readiness can't place the ACT before +8 against +7.
+     - serious
+     - The request path stays 5 stages and readiness keeps its one-cycle lag. The grade is cycle-exact to the ECO database at every port.
+     - The locked bench's exact probes (``config``, ``idle_latency``) on the grade's RTL in its sign-off; the lockstep bench against the ECO's RTL; equivalence of the grade's netlist with its RTL
+   * - S2
+     - A register on ``pm_mode``. The tables load the active mode from the pin in the first cycle after reset, and the decoder's hold of configuration writes compares ``pm_mode`` in the first cycle of ``pm_req``, so a table write could slip past a change that is starting.
+     - serious
+     - No register on ``pm_mode``. The decoder takes requests and configuration writes apart, which takes the configuration hold off the request take.
+     - ``reset`` and ``fence`` of the locked bench on the grade; the directed bench ``sched_mode_write_tb`` (a table write at the head of the decoder in the first and in the second cycle of ``pm_req``)
+   * - S3
+     - The cell limit of 100,000 lets synthesis reach 150,000 cells by the size ratio, three times the ECO's 50,764.
+     - minor
+     - Not taken. The synthesis record gives the grade's count against the ECO's, with the added cells by cause.
+     - Run 023 (50,764 to 53,000 cells)
+   * - S4
+     - The die-area goal is a maximum only, so a smaller die, moved pins, another pin order or moved M9 straps pass every locked check, and none fits the 800 MHz block's places.
+     - serious
+     - ``signoff/sched_1000.toml`` holds pins, pin order, outline and M9 against release 1.1's frozen layout. The grade's flow fixes every signal pin at the frozen layout's shape.
+     - The grade's whole sign-off (``frozen``), runs 023 and 024
+   * - S5
+     - Changes made in place to RTL, SDC, grid or clock scripts change the frozen DEF and with it the ECO's start, so release 1.1 no longer rebuilds.
+     - serious
+     - The grade's RTL is a patch on a copy after the ECO's, and its constraints and flow settings are files of its own or settings whose defaults leave the frozen build unchanged. ``make signoff`` compares both layouts with release 1.1's digests.
+     - ``make layout_digest`` in ``make signoff``, with its bad case (a frozen DEF with one cell moved)
+
+Found during the speed grade work
+---------------------------------
+
+These cases were found by the grade's trial layouts, its sign-off and its benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Setup repair removed the input buffer of ``pm_mode[0]``, which left the port on the logic's pins (trial 1).
+     - minor
+     - The grade's flow keeps every port buffer of synthesis.
+     - ``electrical`` (``port_buffers``) in the grade's sign-off
+   * - G2
+     - The pin placer places pins by connectivity, and the grade's netlist moved 249 of the 366 signal pins and changed the order of 198 (trial 2).
+     - serious
+     - Every signal pin is fixed at the layer and shape of the frozen placed layout before the pin placer runs.
+     - ``frozen`` (pins, pin order) in the grade's sign-off
+   * - G3
+     - Mutant 16 of the grade's RTL survived the locked and directed benches: a stuck bit of the SRAM's row in the compare of a refilled entry only matters when a refilled row differs from the open row in that bit alone.
+     - minor
+     - A lockstep bench drives the grade's and the ECO's RTL with the same traffic, rows that differ in one bit among it, and compares every port in every cycle.
+     - ``sched_lockstep_tb`` as an extra bench of the grade
+   * - G4
+     - A table write held in the decoder leaves it before the notices of the reads ahead of it are sent, against the interface's rule that it waits until no burst is in flight (Interface, Registers). The directed bench sees it in each of its three held cases. The frozen design, the ECO and the grade behave alike.
+     - serious
+     - Open. A fix changes the function of both grades, and the grade must stay cycle-exact to the ECO database, so it needs an erratum decision for both.
+     - ``make s1000-mode-write-strict`` (a listed miss, which fails)

@@ -224,3 +224,45 @@ The block runs at 1250 ps in the func mode and at 10,000 ps in the shift mode. T
 ``rst_n`` is asynchronous. Its wire is bounded by a maximum delay of 1250 ps from the port, without clock latency, and it has no hold check. In the shift mode ``scan_en`` and ``rst_n`` are held at 1.
 
 The minimum delays of 0 ps are hold budgets that the top must meet. The block's input registers hold only if every input changes no earlier than the clock edge at the reference register, so the top's launch delay to the pin, less the lead of its launching clock over that register, must stay at or above 0 ps. In the same way, the top's capturing register must need no hold time beyond that clock edge once its own clock lead and wire are counted.
+
+1,000 MHz speed grade
+---------------------
+
+``sched_1000`` drops into the same eight places as ``sched``. Its ports, die, pin shapes, pin order and M9 supply straps are those of the frozen design, and its interface is the same in every cycle. The top needs its own timing views, clock figures and test patterns for it, and runs its clock at 1.0 ns.
+
+- Views: ``make s1000-views`` writes the same set as for ``sched`` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at three corners, stand-alone func and shift SDC) into ``build/s1000/flow/views``, by the same rule. The func SDC has the clock at 1,000 ps and ``rst_n`` bounded by 1,000 ps. The shift SDC is the frozen design's.
+- Port budgets: the same figures in ps as for ``sched`` (Port budgets above), counted from the mean clock arrival of the grade's registers. The top must meet them at 1.0 ns, so its own share of each path does not change.
+- Power: 166.5 mW on the sustained workload at 1.0 ns, against 133.8 mW for ``sched`` at 1.25 ns (sign-off's estimate, with each register file at 1.875 mW and activity from a run without cell delays). The static drop is 2.80% on VDD and 2.86% on VSS, within the block's 3% (run 024), so the top's share of the chip's limit is smaller than for ``sched``.
+- Scan: 16 chains of 680 and 681 flip-flops (chains 0, 4, 8, 12, 13 and 14 have 680), 10,890 in all, with the same ports and the same quiet outputs while ``scan_en`` is 1.
+
+The top balances the grade's ``clk`` pins against the insertion delay below, measured by ``make s1000-clock_report`` on the grade's final layout (run 024), nominal and without the derates of the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers, min (ps)
+     - Registers, max (ps)
+     - All sinks, min (ps)
+     - All sinks, max (ps)
+     - Skew (ps)
+   * - SS
+     - 182.5
+     - 220.3
+     - 152.1
+     - 227.5
+     - 75.4
+   * - TT
+     - 143.2
+     - 173.4
+     - 121.8
+     - 178.3
+     - 56.5
+   * - FF
+     - 122.8
+     - 149.9
+     - 105.7
+     - 153.8
+     - 48.1
+
+All sinks include the 232 clock gates and the 40 clock pins of the register-file macros besides the 10,892 registers. The latest sink at every corner is the write clock of a queue macro in channel 1.

@@ -294,6 +294,112 @@ The erratum's rule (Interface, Write-to-read turnaround across a re-time) is app
 
 The ECO has its own sign-off configuration, ``signoff/sched_eco.toml``, with the same locked limits, a ``[frozen]`` table that keeps pins, pin order, outline, placement and clock tree from the frozen routed DEF, and a budget of at most 1,500 added cells.
 
+1,000 MHz speed grade
+---------------------
+
+``sched_1000`` is a faster grade of the block for the faster device bin, at a 1.0 ns clock. It has the ECO database's function, the write-to-read fix included, and the frozen design's ports, die, pins, pin order and M9 supply straps, so it takes the places of the 800 MHz block at the top. Macros, placement, the grid below M9 and the clock tree are its own. It is signed off by ``signoff/sched_1000.toml`` with its locked limits, and built by ``make s1000-final`` into ``build/s1000``.
+
+The frozen design and the ECO still rebuild unchanged. The grade's RTL is ``speed/rtl.patch``, applied to a copy of the ECO's patched sources under ``build/s1000/src``. Its func constraints are ``constraints/sched_1000_func.sdc``, and its flow settings ``flow/config_1000.mk`` add to the frozen ones. ``make signoff`` compares the frozen and ECO layouts with release 1.1's digests and fails on a difference.
+
+Cycle-exact function
+~~~~~~~~~~~~~~~~~~~~
+
+The grade issues the same commands, notices and handshakes as the ECO database in every cycle, from any reset. The request path stays exactly 5 register stages (accept in cycle A, first command in A + 5 on an idle channel), readiness keeps its one-cycle lag, the picker loop stays one cycle and the window depth stays 3. A register on ``pm_mode`` is not allowed, since the tables load the active mode from the pin in the first cycle after reset and the configuration hold compares it in the first cycle of ``pm_req``. The RTL changes below only restructure logic, and the one added register per queue holds a value that the ECO computes from its FIFO count in the same cycle.
+
+What changes from the ECO database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change is called for by a path of the trial layouts (run 023).
+
+- Decoder: requests and other packets are taken separately. The configuration hold compares ``pm_mode`` and no longer gates the sequence numbers, the credits and the broadcast of requests, which depend on the request take alone. The hold still gates the skid buffer's pop, which the port's 440 ps budget then reaches.
+- Queue: the FIFO's empty flag is a register, updated from the next count, in place of a compare of the count.
+- Picker: an entry inserted at an edge is compared with the open rows from each source on its own, the request port and the SRAM's read data, and the bypass choice comes after the compare. This keeps the SRAM's 218 ps clock to output and the bypass decision off one path into readiness.
+- Flow: register file inputs whose nets also feed logic get a buffer of their own before hold repair, so that the delay cells for the macros' 50 ps of hold sit on that branch only. The broadcast entry had driven them in front of the readiness logic.
+- Flow: the port buffers of synthesis are kept, and every signal pin is fixed at the frozen layout's shape before the pin placer runs.
+
+Budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~
+
+The requirements' port budgets are the neighbours' clock to output and wire times, which do not shrink with this block's clock, so they stay in ps. The budgets that we set follow the same reasoning, each for the neighbour named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside (ps)
+     - Left inside, less 38 ps uncertainty (ps)
+     - Reason
+   * - ``req_valid``, ``req_data``
+     - 560
+     - 402
+     - requirement
+   * - ``req_ready``
+     - 560
+     - 402
+     - the same router as the request
+   * - ``dfi*``
+     - 625
+     - 337
+     - requirement
+   * - ``ntc*``
+     - 500
+     - 462
+     - requirement
+   * - ``pm_req``, ``pm_mode``
+     - 440
+     - 522
+     - requirement
+   * - ``pm_ack``, ``pm_idle``
+     - 440
+     - 522
+     - the same power manager
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (func)
+     - 440
+     - 522
+     - the test controller at the west edge, as for ``sched``
+   * - every port (shift, 10 ns)
+     - 2000
+     - 7962
+     - shift stays at 10 ns, since the tester's rate does not follow the device bin
+
+``rst_n`` is bounded by one period, 1,000 ps, into its synchronizer. Uncertainty stays 38 ps for setup and 8 ps for hold, because jitter and margin are times, not shares of the period. Setup is judged at SS with 5% OCV, and hold at SS and FF.
+
+At SS the SLVT scan flip-flop's clock to output is 56 to 102 ps and its setup 20 ps, so 1,000 ps less 38 ps of uncertainty, 102 ps and 20 ps leaves about 800 ps of logic and wire after the 5% derate. Placed timing must come within 5% of the period (50 ps) before routing work starts.
+
+SLVT
+~~~~
+
+SLVT is capped at 25% of the cells. The clock buffers and the ICGx4 clock gates are SLVT, as in the frozen design. Synthesis and repair choose SLVT elsewhere by slack. They put 2.2% of the grade's synthesized cells in SLVT, and 3.7% of the 58,664 cells of the final netlist (run 024, ``make s1000-slvt_share``). The picker loop has 81 ps of slack and the readiness paths at least 68 ps (run 024), so no cone is forced to SLVT.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The drop is judged with 1.875 mW per macro, the requirements' 1.5 mW scaled by the clock rate. The grid is the frozen design's, and the drop is 2.80% on VDD and 2.86% on VSS against 3% (run 024), with 166.5 mW on the sustained workload. Every worst point of the drop map lies at a queue or log macro's supply pins, where the current runs along the M6 straps to the nearest stack up to M9. A macro grid with M6 straps of its own at 2.7 um left three queue macros cut off from the grid where no M9 strap crosses them, and the grid generator stopped. The grid below M9 is therefore not strengthened.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the frozen design's construction: trunk, H-tree to one tap per slice, local trees from the taps, register files hung on the register tree. Its insertion at SS is 227.5 ps against 350 ps, and its skew 75.4, 56.5 and 48.1 ps at SS, TT and FF against 80 ps (run 024, ``make s1000-clock_report``).
+
+At 1.0 ns skew between a launching and a capturing register costs setup directly, so the clock report also gives each slice's own spread. At SS it is 60.7, 68.7, 73.1 and 65.0 ps in slices 0 to 3, while the registers alone span 37.8 ps over the whole block. The clock gates' pins come first (from 152.1 ps), since each gate stands ahead of its registers, and the register files' write clocks last (up to 227.5 ps). The worst setup paths run between registers of one slice or into the fence, and have 29.9 ps of slack. With the tap trees' skew bound at 25 ps in place of 40 ps the arrivals were the same (run 023), so the local trees are left as built. The skew at SS is 4.6 ps inside its limit, a thin margin.
+
+Scan chains
+~~~~~~~~~~~
+
+The grade's flow stitches its own 16 chains by location, 4 per slice, with the 16 added empty flags among the registers. Its chains need their own test patterns.
+
+.. list-table:: Chains of the speed grade
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops
+   * - 0, 4, 8, 12, 13, 14
+     - 680
+   * - 1, 2, 3, 5, 6, 7, 9, 10, 11, 15
+     - 681
+   * - All 16
+     - 10,890
+
 Sign-off
 --------
 

@@ -86,6 +86,23 @@ The bench runs on the RTL, which has no scan, so the ECO's scan stitching is cov
 
 The shift simulation checks shifting only. Capture through the new compare into the fence's ``rd_after_wr`` hold, and the stuck-at coverage of the added registers and their fan-in, need test patterns, which this project does not generate.
 
+Speed grade
+-----------
+
+The 1,000 MHz grade has the ECO's function, cycle for cycle, so the locked bench with the ECO's patch runs on the grade's RTL unchanged, with its exact probes (the first command 5 cycles after the accept on an idle channel, the PRE, ACT and RD cycles of ``config``). Two benches of their own run beside it as extra benches of ``signoff/sched_1000.toml``, in coverage and mutants. Both were written from the interface specification, not from the RTL. The sign-off counts extra benches only outside a release, so at a release the grade's mutant score is the locked bench's alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - What it covers
+   * - ``tests/bench/sched_mode_write_tb.sv``
+     - A table write at the head of the decoder in the first cycle in which ``pm_req`` is sampled 1 (``+lead=1``), or in the second (``+lead=0``): to the requested table during a re-time, to the active table during a refresh hold and a re-time, to an unused table during a drain, and to the requested table alone, with reads ahead of and behind the write and one in the same cycle. It checks the stop, ``pm_ack``, the resume, the notices, the same-bank rules, ``pm_idle`` and that the new value shows only in commands after the write has left the decoder. It was written from the interface specification, and fails on a decoder copy whose hold sees the fence one cycle late.
+   * - ``tests/bench/sched_lockstep_tb.sv``
+     - The grade's RTL and the ECO's side by side, the ECO's changed modules renamed (``tests/bench/rename_reference.py``), driven by the same random traffic and compared at every port in every cycle from reset. Per channel and bank it draws four rows, two of them differing from the others in row bit 12 alone, and it loads single bank groups deep so that entries refill from the SRAMs. It also writes legal timing tables, changes modes and resets once in the middle of the run. About 20,000 cycles and 2,700 to 3,000 packets per seed, seeds 1 and 2. It kills mutant 16 of the grade's draw, and fails on a decoder copy with one more bubble cycle after a table write.
+
+The directed bench finds that a held write leaves the decoder before the notices of the reads ahead of it are sent, in each of its three held cases and on the frozen, ECO and grade RTL alike. The interface asks it to wait until no burst is in flight (Interface, Registers). The bench prints a note in its sign-off runs, and ``make s1000-mode-write-strict`` runs it with ``+strict``, in which the early release fails. That run is a listed miss and fails.
+
 Sustained workload
 ------------------
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per layout run. Timing is at SS for setup and at the worse of SS and FF for hold, from the flow's own reports (placement estimates up to the tree, global-route estimates at global route, extraction at the end). Area is the standard-cell area.
+One row per layout run. Timing is at SS for setup and at the worse of SS and FF for hold, from the flow's own reports (placement estimates up to the tree, global-route estimates at global route, extraction at the end). Where the stage names a sign-off run, the timing is sign-off's. Area is the standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +166,51 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 8,664 frozen, 8,678 ECO (sign-off's count)
+   * - 023 speed grade trial 0, the ECO's RTL at 1.0 ns
+     - final, sign-off slack and electrical (pass)
+     - +32.0
+     - 0
+     - +12.6
+     - 0
+     - 0 (routing passed)
+     - not read
+   * - 023 speed grade trial 1, decoder split
+     - final, sign-off slack and electrical (electrical failed)
+     - +35.0
+     - 0
+     - +11.6
+     - 0
+     - 0 (routing passed)
+     - not read
+   * - 023 speed grade trial 2a, the grade's RTL
+     - final, sign-off slack and electrical (pass)
+     - +38.4
+     - 0
+     - +13.1
+     - 0
+     - 0 (routing passed)
+     - not read
+   * - 023 speed grade trial 2, macro input branches
+     - final, sign-off slack, electrical, power, drop, clocks (pass); frozen failed (pins)
+     - +42.9
+     - 0
+     - +11.8
+     - 0
+     - 0 (routing passed)
+     - not read
+   * - 023 speed grade trial 3, frozen pins
+     - final, sign-off slack, electrical and frozen (pass)
+     - +29.9
+     - 0
+     - +8.2
+     - 0
+     - 0 (routing passed)
+     - not read
+   * - 024 speed grade, whole sign-off with ``--record``, commit df4a324
+     - whole sign-off (PASS, 29 checks) and own checks (pass)
+     - +29.9
+     - 0
+     - +8.2
+     - 0
+     - 0 (routing passed)
+     - 8,868 (sign-off's count)

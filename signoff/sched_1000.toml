@@ -60,7 +60,7 @@ load_ff = 5
 
 # DIRECTED BENCH
 # A table write at the head of the decoder in the first cycle of pm_req, and one in the
-# cycle before, for each kind of table; the locked bench is unchanged.
+# second, for each kind of table; the locked bench is unchanged.
 [[extra_bench]]
 top = "sched_mode_write_tb"
 files = ["tests/bench/sched_mode_write_tb.sv", "$grade/src/rtl/sim/fakeregfile_32x46.v", "$grade/src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
