@@ -51,7 +51,7 @@ s1000-image: s1000-final
 	$(S1000_FLOW) final_image
 
 s1000-equivalence s1000-check-floorplan: s1000-place
-	$(S1000_FLOW) $(patsubst s1000-check-floorplan,check_floorplan,$(patsubst s1000-%,%,$@))
+	$(S1000_FLOW) $(patsubst check-floorplan,check_floorplan,$(patsubst s1000-%,%,$@))
 
 s1000-early: s1000-place
 	signoff run $(SIGNOFF_1000_CONFIG) --early $(S1000_OUT)/flow/place.def --out build/signoff/s1000_early -j $(SIGNOFF_JOBS)
