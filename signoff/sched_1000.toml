@@ -12,11 +12,12 @@ gds = "$grade/flow/final/sched.gds"
 
 # OUTLINE OF THE 800 MHZ BLOCK
 # The grade takes the frozen block's places in the floorplan above it, so its die,
-# pins, pin order and M9 supply straps stay those of release 1.1.
+# pins, pin order and M9 supply straps stay those of release 1.1. The M9 check holds
+# the V8 cuts as well, so M8 is held too.
 [frozen]
 start = "build/flow/final/sched.def"
 keep = ["pins", "pin_order", "outline"]
-layers = ["M9"]
+layers = ["M9", "M8"]
 
 [[mode]]
 name = "func"
