@@ -374,7 +374,7 @@ SLVT is capped at 25% of the cells. The clock buffers and the ICGx4 clock gates 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
 
-The drop is judged with 1.875 mW per macro, the requirements' 1.5 mW scaled by the clock rate. The grid is the frozen design's, and the drop is 2.80% on VDD and 2.86% on VSS against 3% (run 024), with 166.5 mW on the sustained workload. Every worst point of the drop map lies at a queue or log macro's supply pins, where the current runs along the M6 straps to the nearest stack up to M9. A macro grid with M6 straps of its own at 2.7 um left three queue macros cut off from the grid where no M9 strap crosses them, and the grid generator stopped. The grid below M9 is therefore not strengthened.
+The drop is judged with 1.875 mW per macro, the requirements' 1.5 mW scaled by the clock rate. The grid is the frozen design's, and the drop is 2.80% on VDD and 2.86% on VSS against 3% (run 024), with 166.5 mW on the sustained workload. Every worst point of the drop map lies at a queue or log macro's supply pins, where the current runs along the M6 straps to the nearest stack up to M9. Two variants were tried on the grade's layout. A macro grid with M6 straps of its own at 2.7 um left three queue macros cut off from the grid where no M9 strap crosses them, and the grid generator stopped. The core's M6 straps at half the pitch (2.7 um) routed clean, but their new stacks put two new V8 cuts under the M9 straps, which the frozen check of M9 refuses. The grid below M9 is therefore not strengthened. A stronger grid needs M6 or M7 straps whose stacks stop below M8, or a macro grid that keeps the core's M6.
 
 Clock tree
 ~~~~~~~~~~

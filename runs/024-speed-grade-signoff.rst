@@ -81,4 +81,14 @@ Own checks
 
 The first run of ``s1000-views_sdc_check`` failed, because the rule that records the source SDC's figures read the LEF in its place since the flow rules were made settings (commit 7a37e23). Commit 834528a fixed it, and the check passed. The same fix applies to the frozen design's and the ECO's checks, which had not run since.
 
+Grid variant
+------------
+
+After the run, the same flow ran once more with the core's M6 straps at 2.7 um in place of 5.4 um (a copy of ``flow/pdn.tcl`` outside the project, in a build folder of its own), to see whether the grid below M9 could be strengthened at the register files. It routed with no violation, and the flow's own setup figure was +25.1 ps. Its frozen check failed on M9::
+
+    FAIL  frozen       3 of 4 items passed, 173 s
+            fail layer/M9: 2 changes: VDD (via8_9_1600_288_3_2_340_98 new at 10.7 15.747), VSS (via8_9_1600_288_3_2_340_98 new at 7.9 15.363)
+
+So the M9 check holds the V8 cuts too, and a denser M6 that reaches M9 is not allowed. Its drop was not run.
+
 What was not run: ``--release``, the lockstep bench inside a whole sign-off, and the rebuild from a clean checkout, which is the release run's.

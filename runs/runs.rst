@@ -214,3 +214,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 8,868 (sign-off's count)
+   * - 025 release 1.2 from a clean checkout of commit 4e2c931
+     - three layouts rebuilt, three whole sign-offs and release runs
+     - +119.1 frozen, +119.8 ECO, +29.9 grade
+     - 0
+     - +10.5 frozen, +7.1 ECO, +8.2 grade
+     - 0
+     - 0 (routing passed)
+     - 8,664 frozen, 8,678 ECO, 8,868 grade (sign-off's count)
