@@ -3,6 +3,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # DESIGN
 export SDC_FILE = $(PROJECT_DIR)/constraints/sched_1000_func.sdc
 
+# POWER GRID
+# flow/pdn.tcl's grid, with straps added below M8 where the drop map calls for them.
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_1000.tcl
+
 # CLOCK TREE
 export FUNC_SDC = $(PROJECT_DIR)/constraints/sched_1000_func.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair_1000.tcl
