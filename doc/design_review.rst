@@ -192,7 +192,7 @@ One review of the 1,000 MHz grade's plan checked it against the requirements, it
 Found during the speed grade work
 ---------------------------------
 
-These cases were found by the grade's trial layouts, its sign-off and its benches.
+These cases were found by the grade's trial layouts, its sign-off, its benches and the reading of its reports.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +223,13 @@ These cases were found by the grade's trial layouts, its sign-off and its benche
      - serious
      - Open. A fix changes the function of both grades, and the grade must stay cycle-exact to the ECO database, so it needs an erratum decision for both.
      - ``make s1000-mode-write-strict`` (a listed miss, which fails)
+   * - G5
+     - The specification, the integration notes and the README said that the drop was judged with each register file at 1.5 mW (1.875 mW for the grade). Sign-off adds that figure to the register file's own Liberty power on the workload (4.4 mW at 1.25 ns, 5.5 mW at 1.0 ns), as its power and IR reports show, so each register file counts 5.9 mW (7.4 mW).
+     - minor
+     - The documents and the pending row on the macro power give the figures that sign-off uses. The drop is judged at about four times the requirements' macro power, on the safe side.
+     - the power reports of runs 022 and 026 (``power/instances.tsv``)
+   * - G6
+     - On the frozen grid the grade's drop was 2.86% against 3%, with every worst point at a register file: the stacks next to the register files carried about 4 mA each, those over the logic about 0.1 mA (run 024).
+     - minor
+     - M6 straps added midway, joined through V5 only, and M7 straps along the M9 straps that join their stacks, with no new cut on V7 or V8 (``flow/pdn_1000.tcl``).
+     - ``ir`` and ``frozen`` (M8, M9) in the grade's sign-off, run 026

@@ -230,12 +230,13 @@ The minimum delays of 0 ps are hold budgets that the top must meet. The block's 
 
 ``sched_1000`` drops into the same eight places as ``sched``. Its ports, die, pin shapes, pin order and M9 supply straps are those of the frozen design, and its interface is the same in every cycle. The top needs its own timing views, clock figures and test patterns for it, and runs its clock at 1.0 ns.
 
-- Views: ``make s1000-views`` writes the same set as for ``sched`` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at three corners, stand-alone func and shift SDC) into ``build/s1000/flow/views``, by the same rule. The func SDC has the clock at 1,000 ps and ``rst_n`` bounded by 1,000 ps. The shift SDC is the frozen design's. The views of release 1.2 are those that the release run 025 wrote from a clean checkout of commit 4e2c931, and their SDCs passed ``make s1000-views_sdc_check`` there.
+- Views: ``make s1000-views`` writes the same set as for ``sched`` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at three corners, stand-alone func and shift SDC) into ``build/s1000/flow/views``, by the same rule. The func SDC has the clock at 1,000 ps and ``rst_n`` bounded by 1,000 ps. The shift SDC is the frozen design's. The grade's views change with run 026's layout, and their SDCs passed ``make s1000-views_sdc_check`` on it. The views of release 1.2 are those that its release run writes from a clean checkout.
 - Port budgets: the same figures in ps as for ``sched`` (Port budgets above), counted from the mean clock arrival of the grade's registers. The top must meet them at 1.0 ns, so its own share of each path does not change.
-- Power: 166.5 mW on the sustained workload at 1.0 ns, against 133.8 mW for ``sched`` at 1.25 ns (sign-off's estimate, with each register file at 1.875 mW and activity from a run without cell delays). The static drop is 2.80% on VDD and 2.86% on VSS, within the block's 3% (run 024), so the top's share of the chip's limit is smaller than for ``sched``.
+- Power: 166.9 mW on the sustained workload at 1.0 ns, against 133.8 mW for ``sched`` at 1.25 ns (sign-off's estimate, with activity from a run without cell delays; each register file counts its Liberty power of 5.5 mW plus the limits' 1.875 mW). The static drop is 2.06% on VDD and 2.16% on VSS, within the block's 3% and below the 2.29% of ``sched`` (run 026), so the top's share budgeted for ``sched`` covers the grade.
+- Grid: the supply pins and the M8 and M9 straps are the frozen design's. Inside, the grade adds M6 straps and M7 straps along the M9 straps (Specification, 1,000 MHz speed grade); they lie below M8 and change nothing that the top connects to.
 - Scan: 16 chains of 680 and 681 flip-flops (chains 0, 4, 8, 12, 13 and 14 have 680), 10,890 in all, with the same ports and the same quiet outputs while ``scan_en`` is 1.
 
-The top balances the grade's ``clk`` pins against the insertion delay below, measured by ``make s1000-clock_report`` on the grade's final layout (run 024), nominal and without the derates of the SDC.
+The top balances the grade's ``clk`` pins against the insertion delay below, measured by ``make s1000-clock_report`` on the grade's final layout (run 026), nominal and without the derates of the SDC.
 
 .. list-table::
    :header-rows: 1
@@ -247,22 +248,22 @@ The top balances the grade's ``clk`` pins against the insertion delay below, mea
      - All sinks, max (ps)
      - Skew (ps)
    * - SS
-     - 182.5
-     - 220.3
-     - 152.1
-     - 227.5
-     - 75.4
+     - 190.8
+     - 222.3
+     - 163.0
+     - 222.3
+     - 59.3
    * - TT
-     - 143.2
-     - 173.4
-     - 121.8
-     - 178.3
-     - 56.5
+     - 150.6
+     - 174.3
+     - 129.5
+     - 175.3
+     - 45.8
    * - FF
-     - 122.8
-     - 149.9
-     - 105.7
-     - 153.8
-     - 48.1
+     - 129.7
+     - 150.1
+     - 112.6
+     - 150.7
+     - 38.2
 
-All sinks include the 232 clock gates and the 40 clock pins of the register-file macros besides the 10,892 registers. The latest sink at every corner is the write clock of a queue macro in channel 1.
+All sinks include the 232 clock gates and the 40 clock pins of the register-file macros besides the 10,892 registers. The latest sink at every corner is the write clock of a queue macro in channel 0.

@@ -244,7 +244,7 @@ Power grid
 ----------
 
 M1 and M2 carry the rails, M5 and M6 the kit's straps, and M8 and M9 wide straps. M7 is left to signals apart from the via stacks. The block's supply pins are its M9 straps, and M5 straps cross every macro to reach its M4 supply pins.
-The static drop must stay within 3% on each rail with 1.5 mW per queue macro and 1.2 mW per log macro. The analysis takes one figure per macro master, so sign-off applies 1.5 mW to all 20, which is 1.2 mW more in total than stated and errs on the safe side. Signals use M1 to M7.
+The static drop must stay within 3% on each rail with 1.5 mW per queue macro and 1.2 mW per log macro. Sign-off takes one figure per macro master and adds it to each instance's own Liberty power on the workload. The locked limits give 1.5 mW to all 20 register files, and the kit's register file model draws 4.4 mW of its own at 1.25 ns, so each register file counts 5.9 mW in the drop (118.7 of the 133.8 mW, run 022). That is about four times the requirements' figures, so the drop errs on the safe side. Signals use M1 to M7.
 
 Clock tree
 ----------
@@ -297,7 +297,7 @@ The ECO has its own sign-off configuration, ``signoff/sched_eco.toml``, with the
 1,000 MHz speed grade
 ---------------------
 
-``sched_1000`` is a faster grade of the block for the faster device bin, at a 1.0 ns clock. It has the ECO database's function, the write-to-read fix included, and the frozen design's ports, die, pins, pin order and M9 supply straps, so it takes the places of the 800 MHz block at the top. Macros, placement, the grid below M9 and the clock tree are its own. It is signed off by ``signoff/sched_1000.toml`` with its locked limits, and built by ``make s1000-final`` into ``build/s1000``.
+``sched_1000`` is a faster grade of the block for the faster device bin, at a 1.0 ns clock. It has the ECO database's function, the write-to-read fix included, and the frozen design's ports, die, pins, pin order and M8 and M9 supply straps with their cuts, so it takes the places of the 800 MHz block at the top. Macros, placement, the grid below M8 and the clock tree are its own. It is signed off by ``signoff/sched_1000.toml`` with its locked limits, and built by ``make s1000-final`` into ``build/s1000``.
 
 The frozen design and the ECO still rebuild unchanged. The grade's RTL is ``speed/rtl.patch``, applied to a copy of the ECO's patched sources under ``build/s1000/src``. Its func constraints are ``constraints/sched_1000_func.sdc``, and its flow settings ``flow/config_1000.mk`` add to the frozen ones. ``make signoff`` compares the frozen and ECO layouts with release 1.1's digests and fails on a difference.
 
@@ -369,19 +369,26 @@ At SS the SLVT scan flip-flop's clock to output is 56 to 102 ps and its setup 20
 SLVT
 ~~~~
 
-SLVT is capped at 25% of the cells. The clock buffers and the ICGx4 clock gates are SLVT, as in the frozen design. Synthesis and repair choose SLVT elsewhere by slack. They put 2.2% of the grade's synthesized cells in SLVT, and 3.7% of the 58,664 cells of the final netlist (run 024, ``make s1000-slvt_share``). The picker loop has 81 ps of slack and the readiness paths at least 68 ps (run 024), so no cone is forced to SLVT.
+SLVT is capped at 25% of the cells. The clock buffers and the ICGx4 clock gates are SLVT, as in the frozen design. Synthesis and repair choose SLVT elsewhere by slack. They put 2.2% of the grade's synthesized cells in SLVT, and 3.8% of the 58,775 cells of the final netlist (run 026, ``make s1000-slvt_share``). In run 024 the picker loop had 81 ps of slack and the readiness paths at least 68 ps, and in run 026 no path has less than 44.9 ps, so no cone is forced to SLVT.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
 
-The drop is judged with 1.875 mW per macro, the requirements' 1.5 mW scaled by the clock rate. The grid is the frozen design's, and the drop is 2.80% on VDD and 2.86% on VSS against 3% (run 024), with 166.5 mW on the sustained workload. Every worst point of the drop map lies at a queue or log macro's supply pins, where the current runs along the M6 straps to the nearest stack up to M9. Two variants were tried on the grade's layout. A macro grid with M6 straps of its own at 2.7 um left three queue macros cut off from the grid where no M9 strap crosses them, and the grid generator stopped. The core's M6 straps at half the pitch (2.7 um) routed clean, but their new stacks put two new V8 cuts under the M9 straps, which the frozen check of M9 refuses. The grid below M9 is therefore not strengthened. A stronger grid needs M6 or M7 straps whose stacks stop below M8, or a macro grid that keeps the core's M6.
+The drop is judged with 1.875 mW per macro, the requirements' 1.5 mW scaled by the clock rate. Sign-off adds it to each register file's own Liberty power on the workload, 5.5 mW at 1.0 ns, so each register file counts 7.4 mW, and the 20 together 147.7 of the 166.9 mW (run 026).
+
+On the frozen grid the drop was 2.80% on VDD and 2.86% on VSS (run 024), and every worst point of its drop map lay at a queue or log macro's supply pins. The stacks from M6 up to M9 next to the register files carried about 4 mA each, and those over the logic about 0.1 mA. A register file's current reaches M9 only through the stacks of the one or two M9 straps beside it, along the M6 straps that cross it (one a net every 5.4 um) and the weak vertical M5 straps. The grade keeps M8 and M9 with their V7 and V8 cuts, since the frozen check holds both, so it cannot add stacks. It spreads the current over more of them from below:
+
+- A second M6 strap pair midway between the grid's pairs, so that each net has an M6 strap every 2.7 um. The added straps are joined to the M5 straps of their net, the core's and the macro grids', through V5 only, and have no stack of their own.
+- An M7 strap along each of the 38 M9 straps, as wide as the stacks' M7 pads (0.628 um), which joins every stack under that M9 strap at M7 and each added M6 strap through V6. A register file's current then also reaches the stacks south of the north macro row, over the logic.
+
+``flow/pdn_1000.tcl`` adds both after the grid generator has built the frozen grid, and finds the straps, stacks and vias by query. The drop is now 2.06% on VDD and 2.16% on VSS, at the queue macros of slices 2 and 3 (run 026, picture ``runs/sched_1000_drop.png``). The frozen check still finds no change on M8 and M9, and the layout routes clean. On run 024's placement, the added M6 straps alone gave 2.52% and 2.53%, and the M7 straps alone 2.69% and 2.65% (estimates outside sign-off, recorded in run 026).
 
 Clock tree
 ~~~~~~~~~~
 
-The tree is the frozen design's construction: trunk, H-tree to one tap per slice, local trees from the taps, register files hung on the register tree. Its insertion at SS is 227.5 ps against 350 ps, and its skew 75.4, 56.5 and 48.1 ps at SS, TT and FF against 80 ps (run 024, ``make s1000-clock_report``).
+The tree is the frozen design's construction: trunk, H-tree to one tap per slice, local trees from the taps, register files hung on the register tree. Its insertion at SS is 222.3 ps against 350 ps, and its skew 59.3, 45.8 and 38.2 ps at SS, TT and FF against 80 ps (run 026, ``make s1000-clock_report``). Run 024, with the same construction on the placement before the grid's additions, had 227.5 ps and 75.4, 56.5 and 48.1 ps.
 
-At 1.0 ns skew between a launching and a capturing register costs setup directly, so the clock report also gives each slice's own spread. At SS it is 60.7, 68.7, 73.1 and 65.0 ps in slices 0 to 3, while the registers alone span 37.8 ps over the whole block. The clock gates' pins come first (from 152.1 ps), since each gate stands ahead of its registers, and the register files' write clocks last (up to 227.5 ps). The worst setup paths run between registers of one slice or into the fence, and have 29.9 ps of slack. With the tap trees' skew bound at 25 ps in place of 40 ps the arrivals were the same (run 023), so the local trees are left as built. The skew at SS is 4.6 ps inside its limit, a thin margin.
+At 1.0 ns skew between a launching and a capturing register costs setup directly, so the clock report also gives each slice's own spread. At SS it is 59.3, 51.5, 53.5 and 51.8 ps in slices 0 to 3, while the registers alone span 31.5 ps over the whole block. The clock gates' pins come first (from 163.0 ps), since each gate stands ahead of its registers, and the register files' write clocks last (up to 222.3 ps). The worst setup path, from ``pm_req`` to ``u_decode.req_ready``, has 44.9 ps of slack (run 026). With the tap trees' skew bound at 25 ps in place of 40 ps the arrivals were the same (run 023), so the local trees are left as built. The skew at SS is 20.7 ps inside its limit.
 
 Scan chains
 ~~~~~~~~~~~

@@ -52,3 +52,5 @@ Not checked
 -----------
 
 DRC and LVS were not run. The rest of sign-off (function, logic, decks, goals) was not part of this run.
+
+Correction (run 026): sign-off adds the limits' macro power to each register file's own Liberty power on the workload, so each register file counted its Liberty power plus 1.5 mW in this run's drop, not 1.5 mW alone (5.9 mW at release 1.1; Design review, G5).

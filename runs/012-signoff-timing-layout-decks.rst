@@ -71,3 +71,5 @@ Not checked
 -----------
 
 The function, logic, levels and goals groups were not part of this run, and equivalence was not run on the new netlist. DRC ran on 47 of 231 windows. The drop is static, with the register files at the 1.5 mW of the specification. Hold at FF is 10.5 ps on a scan input path, 2 ps less than in run 007.
+
+Correction (run 026): sign-off adds the limits' macro power to each register file's own Liberty power on the workload, so each register file counted its Liberty power plus 1.5 mW in this run's drop, not 1.5 mW alone (5.9 mW at release 1.1; Design review, G5).

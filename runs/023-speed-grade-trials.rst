@@ -132,3 +132,5 @@ Function
 The grade's RTL (commit bb6c867) passes the locked bench (15 items, column fill 96%, idle latency 5 cycles), coverage (lines 100%, branches 99.1%) and mutants (28 of 30, 93.3%). Mutant 8 survives as in the released designs. Mutant 16 is new: bit 12 of the SRAM's row stuck at 0 in the compare of a refilled entry (``sched_picker.sv``, ``read_hit`` of channel 1, group 0, bank 1). It needs a better test.
 
 Power, drop and the clock report ran on trial 2: 2.80% (VDD) and 2.86% (VSS) of static drop with the macros at 1.875 mW, and 71.5 ps of skew at SS over the block (54.2 to 65.4 ps inside a slice). A trial 2 variant with the tap trees' skew bound at 25 ps in place of 40 ps gave the same arrivals. A trial with a macro grid of M6 straps of its own at 2.7 um over each register file stopped in the grid generator, since three queue macros' VSS was cut off where no M9 strap crosses them. What was not run: the other sign-off checks on trials 0 to 2a, and power and drop on trials 0, 1, 2a and 3.
+
+Correction (run 026): sign-off adds the limits' macro power to each register file's own Liberty power on the workload, so each register file counted its Liberty power plus 1.875 mW in these trials' drop, not 1.875 mW alone (7.4 mW in run 024; Design review, G5).

@@ -92,3 +92,5 @@ After the run, the same flow ran once more with the core's M6 straps at 2.7 um i
 So the M9 check holds the V8 cuts too, and a denser M6 that reaches M9 is not allowed. Its drop was not run.
 
 What was not run: ``--release``, the lockstep bench inside a whole sign-off, and the rebuild from a clean checkout, which is the release run's.
+
+Correction (run 026): sign-off adds the limits' macro power to each register file's own Liberty power on the workload, 5.5 mW in this run, so each register file counted 7.4 mW in its drop, not 1.875 mW alone (Design review, G5).

@@ -222,3 +222,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 8,664 frozen, 8,678 ECO, 8,868 grade (sign-off's count)
+   * - 026 speed grade, M6 and M7 straps added below M8, whole sign-off with ``--record``
+     - sign-off PASS, 29 checks
+     - +44.9
+     - 0
+     - +11.1
+     - 0
+     - 0 (routing passed)
+     - 8,892 (sign-off's count)

@@ -16,19 +16,19 @@ sched,timed_endpoints,46186
 sched,wire_length_um,357716
 sched_1000,bench_column_fill_pct,96
 sched_1000,bench_idle_latency_cycles,5
-sched_1000,cell_area_um2,8868.14
+sched_1000,cell_area_um2,8891.77
 sched_1000,core_area_um2,20886.7
 sched_1000,die_area_um2,21723.6
 sched_1000,excepted_endpoints,2
 sched_1000,exceptions,5
-sched_1000,hold_slack_ns,0.00824
+sched_1000,hold_slack_ns,0.011131
 sched_1000,max_delays_ns,1
 sched_1000,period_ns,1
-sched_1000,power_mw,166.525
-sched_1000,setup_slack_ns,0.029905
+sched_1000,power_mw,166.865
+sched_1000,setup_slack_ns,0.044872
 sched_1000,synth_cells,53000
 sched_1000,timed_endpoints,46290
-sched_1000,wire_length_um,370906
+sched_1000,wire_length_um,372284
 sched_eco,bench_column_fill_pct,96
 sched_eco,bench_idle_latency_cycles,5
 sched_eco,cell_area_um2,8677.78
