@@ -75,7 +75,7 @@ The ECO adds 8 registers to chains 0, 1, 8 and 12, so the frozen design and the 
 Hand-off views
 --------------
 
-Every view is written from the final layout of the frozen design, the layout that run 013 built and runs 013 and 014 signed off. ``make views`` collects them in ``build/flow/views``. The views of release 1.1 are those that the release run 022 wrote from a clean checkout of commit 0733ffc, on a layout whose DEF is that of release 1.0 (run 019) and whose sign-off figures equal those of run 015, and their SDCs passed ``make views_sdc_check`` in that run. The release run 025 of release 1.2 rebuilt both layouts with the same digests and wrote the views again.
+Every view is written from the final layout of the frozen design, the layout that run 013 built and runs 013 and 014 signed off. ``make views`` collects them in ``build/flow/views``. The views of release 1.1 are those that the release run 022 wrote from a clean checkout of commit 0733ffc, on a layout whose DEF is that of release 1.0 (run 019) and whose sign-off figures equal those of run 015, and their SDCs passed ``make views_sdc_check`` in that run. The release runs 025 and 027 of release 1.2 rebuilt both layouts with the same digests and wrote the views again.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +230,7 @@ The minimum delays of 0 ps are hold budgets that the top must meet. The block's 
 
 ``sched_1000`` drops into the same eight places as ``sched``. Its ports, die, pin shapes, pin order and M9 supply straps are those of the frozen design, and its interface is the same in every cycle. The top needs its own timing views, clock figures and test patterns for it, and runs its clock at 1.0 ns.
 
-- Views: ``make s1000-views`` writes the same set as for ``sched`` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at three corners, stand-alone func and shift SDC) into ``build/s1000/flow/views``, by the same rule. The func SDC has the clock at 1,000 ps and ``rst_n`` bounded by 1,000 ps. The shift SDC is the frozen design's. The grade's views change with run 026's layout, and their SDCs passed ``make s1000-views_sdc_check`` on it. The views of release 1.2 are those that its release run writes from a clean checkout.
+- Views: ``make s1000-views`` writes the same set as for ``sched`` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at three corners, stand-alone func and shift SDC) into ``build/s1000/flow/views``, by the same rule. The func SDC has the clock at 1,000 ps and ``rst_n`` bounded by 1,000 ps. The shift SDC is the frozen design's. The grade's views change with run 026's layout, and their SDCs passed ``make s1000-views_sdc_check`` on it. The views of release 1.2 are those that the release run 027 wrote from a clean checkout of commit fe97aa5.
 - Port budgets: the same figures in ps as for ``sched`` (Port budgets above), counted from the mean clock arrival of the grade's registers. The top must meet them at 1.0 ns, so its own share of each path does not change.
 - Power: 166.9 mW on the sustained workload at 1.0 ns, against 133.8 mW for ``sched`` at 1.25 ns (sign-off's estimate, with activity from a run without cell delays; each register file counts its Liberty power of 5.5 mW plus the limits' 1.875 mW). The static drop is 2.06% on VDD and 2.16% on VSS, within the block's 3% and below the 2.29% of ``sched`` (run 026), so the top's share budgeted for ``sched`` covers the grade.
 - Grid: the supply pins and the M8 and M9 straps are the frozen design's. Inside, the grade adds M6 straps and M7 straps along the M9 straps (Specification, 1,000 MHz speed grade); they lie below M8 and change nothing that the top connects to.

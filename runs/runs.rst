@@ -230,3 +230,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 8,892 (sign-off's count)
+   * - 027 release 1.2 from a clean checkout of commit fe97aa5
+     - three layouts rebuilt, three whole sign-offs and release runs (PASS)
+     - +119.1 frozen, +119.8 ECO, +44.9 grade
+     - 0
+     - +10.5 frozen, +7.1 ECO, +11.1 grade
+     - 0
+     - 0 (routing passed)
+     - 8,664 frozen, 8,678 ECO, 8,892 grade (sign-off's count)
