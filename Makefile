@@ -22,6 +22,8 @@ include eco/eco.mk
 include tools/eco.mk
 include speed/speed.mk
 include tools/speed.mk
+include eco2/eco2.mk
+include tools/eco2.mk
 
 # FUNCTION
 # Testbench runs, coverage and mutants on the RTL, as sign-off runs them.
@@ -44,10 +46,11 @@ ci:
 	bash .ci/checks.sh
 
 # SIGN-OFF
-# Rebuilds the frozen layout, the ECO on it and the 1,000 MHz grade, with the hand-off
-# views of each, runs the whole sign-off of each, then the project's own checks on each
-# final netlist, and compares the frozen and ECO layouts with release 1.1. Every step
-# runs, and the target fails if any of them did.
+# Rebuilds the frozen layout, the ECO on it, the 1,000 MHz grade and the second ECO on
+# the ECO and on the grade, with the hand-off views of each, runs the whole sign-off of
+# each, then the project's own checks on each final netlist, and compares the frozen and
+# ECO layouts with release 1.1 and the grade's with release 1.2. Every step runs, and the
+# target fails if any of them did.
 SIGNOFF_ECO_CONFIG := signoff/sched_eco.toml
 OWN_CHECKS = clock_report clock_report_bad check_floorplan check_floorplan_bad \
 	scan_shift scan_shift_bad xprop xprop_bad slvt_share slvt_share_bad views_sdc_check views_sdc_check_bad \
@@ -58,7 +61,11 @@ ECO_CHECK_VARS = CHECKS_OUT=build/eco/checks SCAN_NETLIST=build/eco/final/sched.
 	SLVT_DESIGN=build/eco/final/sched.v \
 	XPROP_RTL_DIR=build/eco/src/rtl XPROP_NETLIST=build/eco/final/sched.v
 
-signoff: final views s1000-final s1000-views
+SIGNOFF_ECO2_CONFIG := signoff/sched_eco2.toml
+SIGNOFF_1000_ECO2_CONFIG := signoff/sched_1000_eco2.toml
+ECO2_LEVEL_CHECKS = eco2-patch-bad eco2-strict eco2-strict-bad
+
+signoff: final views s1000-final s1000-views eco2 s1000-eco2 eco2-views s1000-eco2-views
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sched -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/sched.log; \
@@ -79,22 +86,38 @@ signoff: final views s1000-final s1000-views
 		$(MAKE) --no-print-directory s1000-$$check > build/signoff/s1000_$$check.log 2>&1 \
 			&& echo "PASS  s1000 $$check" || { echo "FAIL  s1000 $$check"; status=1; }; \
 	done; \
+	for level in eco2:$(SIGNOFF_ECO2_CONFIG) s1000-eco2:$(SIGNOFF_1000_ECO2_CONFIG); do \
+		name=$${level%%:*}; config=$${level#*:}; log=$$(basename $$config .toml); \
+		signoff run $$config --out build/signoff/$$log -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$$log.log; \
+		test $${PIPESTATUS[0]} -eq 0 || status=1; \
+		for check in $(ECO2_OWN_CHECKS); do \
+			$(MAKE) --no-print-directory $$name-check-$$check > build/signoff/$$name-$$check.log 2>&1 \
+				&& echo "PASS  $$name $$check" || { echo "FAIL  $$name $$check"; status=1; }; \
+		done; \
+	done; \
+	for check in $(ECO2_LEVEL_CHECKS); do \
+		$(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 \
+			&& echo "PASS  $$check" || { echo "FAIL  $$check"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory layout_digest || status=1; \
 	exit $$status
 
 # LAYOUT DIGESTS
 # SHA-256 of each design's DEF, and of its GDS with the write times zeroed. The frozen
-# and ECO layouts must equal release 1.1's, since the speed grade changes nothing that
-# their builds read.
+# and ECO layouts must equal release 1.1's and the grade's release 1.2's, since nothing
+# that came later changes what their builds read. The second ECO's are printed.
 RELEASE_DIGESTS = runs/release-1.1.sha256
+RELEASED = runs/release-1.1.sha256 runs/release-1.2.sha256
 LAYOUTS = build/flow/final/sched.def build/flow/final/sched.gds build/eco/final/sched.def build/eco/final/sched.gds \
-	$(S1000_OUT)/flow/final/sched.def $(S1000_OUT)/flow/final/sched.gds
+	$(S1000_OUT)/flow/final/sched.def $(S1000_OUT)/flow/final/sched.gds \
+	$(ECO2_OUT)/final/sched.def $(ECO2_OUT)/final/sched.gds $(S1000_ECO2_OUT)/final/sched.def $(S1000_ECO2_OUT)/final/sched.gds
 DIGEST_BAD = build/checks/layout_digest_bad
 
 .PHONY: layout_digest layout_digest_bad
 layout_digest:
 	@mkdir -p build/signoff
-	python3 scripts/layout_digest.py --against $(RELEASE_DIGESTS) $(LAYOUTS) > build/signoff/layout_digest.txt; \
+	cat $(RELEASED) > build/signoff/released.sha256
+	python3 scripts/layout_digest.py --against build/signoff/released.sha256 $(LAYOUTS) > build/signoff/layout_digest.txt; \
 		status=$$?; cat build/signoff/layout_digest.txt; exit $$status
 
 # A copy of the frozen GDS with other write times must give the same digest, one cut

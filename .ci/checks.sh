@@ -49,5 +49,13 @@ step s1000_floorplan make s1000-check-floorplan
 step s1000_early signoff_step build/ci/s1000_early_verdict.log make s1000-early
 step s1000_equivalence make s1000-equivalence
 
+# Second ECO: both new RTLs with the locked, strict directed and lockstep benches, the
+# strict benches passing on them and refusing the three released RTLs, and the patched model
+step eco2_function signoff_step build/ci/eco2_function_verdict.log make eco2-function
+step s1000_eco2_function signoff_step build/ci/s1000_eco2_function_verdict.log make s1000-eco2-function
+step eco2_strict make eco2-strict
+step eco2_strict_bad make eco2-strict-bad
+step eco2_model_test make eco2-model-test
+
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -1,8 +1,13 @@
 # FUNCTIONAL ECO ON THE ROUTED DATABASE
 # Inputs from the environment: PLATFORM_DIR, ECO_START (routed .odb), ECO_EDITS (edits
 # written by scripts/eco_patch.py), ECO_SDC, ECO_OUT (folder for the results).
+# ECO_PREFIX (eco_ by default) is the prefix of the patch's new cells and nets, so that
+# an ECO on a database that already holds one finds only its own. With ECO_HOLD_CONES=1
+# hold is repaired on the new nets as well as on the changed scan links.
 set platform $::env(PLATFORM_DIR)
 set out $::env(ECO_OUT)
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_"}]
+set hold_cones [expr {[info exists ::env(ECO_HOLD_CONES)] && $::env(ECO_HOLD_CONES)}]
 
 # CORNERS
 define_corners slow fast
@@ -201,7 +206,7 @@ foreach inst [$block getInsts] {
   if {[lsearch -exact $new_insts $inst] < 0} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
-  if {![string match "eco_net_*" [$net getName]]} { $net setDoNotTouch 1 }
+  if {![string match "${prefix}net_*" [$net getName]]} { $net setDoNotTouch 1 }
 }
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
@@ -223,9 +228,15 @@ puts "eco: [expr {[llength $new_insts] - [llength $new_names]}] cells from repai
 # and nothing else. Cells and margin are those of the frozen flow's hold repair.
 estimate_parasitics -placement
 set ::scan_nets [eco_scan_si_nets]
+set free_nets $::scan_nets
+if {$hold_cones} {
+  foreach net [$block getNets] {
+    if {[string match "${prefix}net_*" [$net getName]]} { lappend free_nets $net }
+  }
+}
 foreach inst [$block getInsts] { $inst setDoNotTouch 1 }
 foreach net [$block getNets] {
-  if {[lsearch -exact $::scan_nets $net] < 0} { $net setDoNotTouch 1 }
+  if {[lsearch -exact $free_nets $net] < 0} { $net setDoNotTouch 1 }
 }
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
@@ -249,7 +260,7 @@ foreach inst $hold_cells {
   }
 }
 set ::scan_nets [lsort -unique $::scan_nets]
-puts "eco: [llength $hold_cells] cells from hold repair on the scan links"
+puts "eco: [llength $hold_cells] cells from hold repair on the scan links[expr {$hold_cones ? { and the new nets} : {}}]"
 estimate_parasitics -placement
 eco_scan_hold_report after
 free_fillers [lrange $new_insts $placed_count end]
@@ -277,7 +288,7 @@ set fill_cells {}
 foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
   foreach flavour {R L SL} { lappend fill_cells ${name}_ASAP7_75t_$flavour }
 }
-filler_placement -prefix ECO_FILLER_ $fill_cells
+filler_placement -prefix [string toupper $prefix]FILLER_ $fill_cells
 global_connect
 check_placement
 

@@ -169,16 +169,19 @@ def main():
     routed_registers = routed.registers()
     patched_registers = patched.registers()
     taken = re.compile(args.take) if args.take else None
-    changed, added, differs = [], [], 0
+    changed, added, named = [], [], set()
     for name in sorted(patched_registers):
         net = patched.pin_net(name, "D")
         if name not in routed_registers:
             added.append(name)
         elif routed.value(routed.pin_net(name, "D")) != patched.value(net):
             changed.append(name)
-            differs += 1
         elif taken and taken.search(name):
             changed.append(name)
+            named.add(name)
+    differs = len(changed) - len(named)
+    if not changed and not added:
+        sys.exit("eco_patch: FAIL no register changed or added, so the patch would leave the routed design as it is")
     removed = sorted(set(routed_registers) - set(patched_registers))
     outputs = [bit for bit, direction in patched.ports.items() if direction == "output"
                and not any(fnmatch.fnmatchcase(bit, pattern) for pattern in args.inserted)]
@@ -213,7 +216,7 @@ def main():
                 stack.pop()
                 continue
             if free is not None and free[0] == "PORT":
-                resolved[current] = ("port", free[1])
+                resolved[current] = port_ref(routed, cells, free[1])
                 stack.pop()
                 continue
             if free is not None and free[0] == "STATE":
@@ -299,7 +302,8 @@ def main():
     with open(args.report, "w") as handle:
         handle.write(f"changed registers {len(changed)}, {differs} of them by a differing random response\n")
         for name in changed:
-            handle.write(f"  changed {name}\n")
+            how = "named" if name in named else "random response differs"
+            handle.write(f"  changed {name} ({how})\n")
         handle.write(f"added registers {len(added)}\n")
         for name in added:
             handle.write(f"  added {name}\n")
@@ -311,6 +315,19 @@ def main():
             handle.write(f"  removed {name} {master}\n")
     print(f"eco_patch: {len(changed)} registers changed, {len(added)} added, "
           f"{len(new_cells)} cells added, {len(dead)} removed")
+
+
+def port_ref(routed, cells, bit):
+    """An input port as the new cells see it: behind its input buffer where the layout has one."""
+    net = routed.find(bit)
+    loads = routed.loads.get(net, [])
+    if len(loads) == 1:
+        instance, _ = loads[0]
+        master = routed.instances[instance][0]
+        outputs = cells[master].outputs()
+        if master.startswith("BUF") and len(outputs) == 1:
+            return ("net_of", instance, outputs[0])
+    return ("port", bit)
 
 
 def nearest_clock(routed, name):
