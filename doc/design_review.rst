@@ -221,8 +221,8 @@ These cases were found by the grade's trial layouts, its sign-off, its benches a
    * - G4
      - A table write held in the decoder leaves it before the notices of the reads ahead of it are sent, against the interface's rule that it waits until no burst is in flight (Interface, Registers). The directed bench sees it in each of its three held cases. The frozen design, the ECO and the grade behave alike.
      - serious
-     - Open. A fix changes the function of both grades, and the grade must stay cycle-exact to the ECO database, so it needs an erratum decision for both.
-     - ``make s1000-mode-write-strict`` (a listed miss, which fails)
+     - Closed by the second ECO, which brings both grades to the interface (Specification, Second ECO). Run 028 finds two causes: ``bursts_done`` lagged the picker and had no tWR term (rows E1 and E2 below), and a write to the active table lost its protection when a re-time swapped that table away (row E5).
+     - The directed benches with ``+strict`` in the whole sign-off of ``sched_eco2`` and ``sched_1000_eco2``; ``make eco2-strict-bad`` (they fail on the three released RTLs)
    * - G5
      - The specification, the integration notes and the README said that the drop was judged with each register file at 1.5 mW (1.875 mW for the grade). Sign-off adds that figure to the register file's own Liberty power on the workload (4.4 mW at 1.25 ns, 5.5 mW at 1.0 ns), as its power and IR reports show, so each register file counts 5.9 mW (7.4 mW).
      - minor
@@ -233,3 +233,79 @@ These cases were found by the grade's trial layouts, its sign-off, its benches a
      - minor
      - M6 straps added midway, joined through V5 only, and M7 straps along the M9 straps that join their stacks, with no new cut on V7 or V8 (``flow/pdn_1000.tcl``).
      - ``ir`` and ``frozen`` (M8, M9) in the grade's sign-off, run 026
+
+Review of the second ECO plan
+-----------------------------
+
+A review of the second ECO's plan, by reading, checked it against the requirements, the interface and the released design's RTL, ECO scripts and directed bench. Its rows are numbered E1 to E4 within this section. The specification's section on the second ECO carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The hold's ``bursts_done`` has no tWR term. In PAM3 normal (WL 10, tWR 12) a WR, then a held write that sets tWR to 2, then a read to another row of the same bank: the PRE behind comes inside the old recovery. A read-only directed bench would pass a read-only fix.
+     - serious
+     - The status counts a write until its data has ended plus the tWR under which it was issued.
+     - Cases 2 and 3 of ``sched_held_write_tb`` with ``+strict`` (the PRE of case 2 came 10 cycles inside the recovery on the released RTL, run 028)
+   * - E2
+     - The hole is a lone last command. ``busy`` in the cycle after the selection was computed before the command was in it, and the credits reach zero in the second cycle, so the write leaves then.
+     - serious
+     - The status counts a command from its selection: the credit covers the selection and the next cycle, the command on the DFI the one after.
+     - Cases 1, 2 and 3 of ``sched_held_write_tb`` (lone read and lone write), failing on the released RTLs
+   * - E3
+     - ``pm_idle`` must stay 0 until a read's data has ended and, with a tWR term, rises later after every write, a port change on both grades.
+     - serious
+     - ``idle`` uses the same status. The integration notes state the later rise after a write.
+     - Case 4 of ``sched_held_write_tb``; the locked bench's ``pm_idle`` checks on both new RTLs
+   * - E4
+     - The netlist patch compares next states over random values. A term added inside the decoder's hold never shows there, since the queues are empty only when sixteen credits are zero.
+     - serious
+     - The change lives in the fence's status registers. ``u_fence.idle`` is named for the patch, and a patch that finds no changed register fails.
+     - The patch reports of runs 029 and 030 (three registers changed, two by random values); ``make eco2-patch-bad``; equivalence in both whole sign-offs
+
+Found during the second ECO
+---------------------------
+
+These cases were found by the diagnosis run, the benches, the sign-off of the first layouts and the reading of the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E5
+     - A write to the active table is held, a re-time swaps that table away, and ``old_live`` falls once the bursts from before the swap are done. The write is then no longer protected and leaves while the reads ahead are still queued, against the interface's rule that it waits until every queue is empty. The patch with the status alone failed ``sched_mode_write_tb +lead=1 +strict`` in this case.
+     - serious
+     - ``old_live`` stays 1 while a write to the old table is held.
+     - ``sched_mode_write_tb +lead=1 +strict`` (active table, re-time) on both new RTLs
+   * - E6
+     - The new cones of the first patch read ``pm_req`` and ``pm_mode`` straight from the port nets, beside the port buffers, which sign-off's ``electrical`` check refused.
+     - minor
+     - The netlist patch connects an input port's logic behind its buffer, as the start layout does.
+     - ``electrical`` (``port_buffers``) in both whole sign-offs
+   * - E7
+     - The reference model counted a read until its notice only, 3 cycles before its data ends, and took every write's tWR from the table in force when it was asked.
+     - minor
+     - ``eco2/model.patch``: a read counts until its data ends and a write keeps the tWR under which it was issued.
+     - The model's unit tests, of which six fail on the unpatched model
+   * - E8
+     - Mutant 8 of ``sched_eco2`` (the WR term of one channel's DFI status stuck at 0) survived: the held-write bench used channel 0 only.
+     - minor
+     - Case 7 of ``sched_held_write_tb`` repeats the lone write on channels 1 to 3.
+     - The mutants of the final whole sign-offs
+   * - E9
+     - Mutant 9 of ``sched_eco2`` (the fence's settling cycles one shorter) survived: no bench checked the fence's latency, and one cycle less still meets the interface.
+     - minor
+     - Case 8 of ``sched_held_write_tb`` checks the latency that the specification gives (16 cycles for a re-time and 17 for a drain on a quiet block).
+     - The mutants of the final whole sign-offs
+

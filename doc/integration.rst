@@ -267,3 +267,15 @@ The top balances the grade's ``clk`` pins against the insertion delay below, mea
      - 38.2
 
 All sinks include the 232 clock gates and the 40 clock pins of the register-file macros besides the 10,892 registers. The latest sink at every corner is the write clock of a queue macro in channel 0.
+
+Second ECO (release 1.3)
+------------------------
+
+Release 1.3 hands off two databases, ``sched_eco2`` for the 800 MHz places and ``sched_1000_eco2`` for the 1,000 MHz places. Each is the released layout of its grade (release 1.1's ECO layout, release 1.2's speed grade layout) with a functional ECO, so its die, pins, pin order, M8 and M9 straps, placement and clock tree are those of that release, and the top's floorplan and grid do not change. Only the timing views and test patterns are new.
+
+The block now meets the interface's rule for held table writes (Interface, Registers). Two behaviours change at the ports:
+
+- A request behind a held table write issues later, once every burst ahead of the write has ended (a read after its notice and data, a write after its data and its tWR). A write to the active table that a re-time swaps away stays held until the queues have drained.
+- ``pm_idle`` rises later after a write, by the write's tWR (12 cycles in PAM3 normal), because it now waits for the write's recovery as well as its data. A power manager that waits for ``pm_idle`` before a power-state change therefore waits up to tWR longer.
+
+Traffic without table writes is unchanged, and so are the column fill, the idle latency of 5 cycles and the fence's latency. ``make eco2-views`` and ``make s1000-eco2-views`` write the same set of views as for ``sched`` into ``build/eco2/views`` and ``build/s1000_eco2/views``, by the same rule, one Liberty corner per session. The views of release 1.3 are those that its release run wrote. Scan has the same 16 chains and lengths as each start database, since the ECO adds no register.

@@ -407,6 +407,68 @@ The grade's flow stitches its own 16 chains by location, 4 per slice, with the 1
    * - All 16
      - 10,890
 
+Second ECO: held table writes
+-----------------------------
+
+A write to a protected table waits in the decoder until every queue is empty, no burst is in flight and no mode change is in progress (Interface, Registers). The released databases let it go as soon as the last command ahead of it left its queue, because the fence's ``bursts_done`` lagged the picker by one cycle and had no tWR term. A write whose table stopped being protected during the wait (the active table swapped away by a re-time) also left before the queues had drained. Run 028 traces each case. The second ECO (``eco2``) brings both grades to the interface as a functional ECO on their released routed databases, which stay as they are.
+
+.. list-table:: Fence status after the second ECO
+   :header-rows: 1
+
+   * - Register
+     - Next state
+     - Read by
+   * - ``bursts_done``
+     - no burst in flight: no channel ``busy``, none in ``recovery`` and no RD or WR on any channel's DFI command
+     - the decoder's table-write hold
+   * - ``idle``
+     - decoder empty and no burst in flight
+     - ``pm_idle``
+   * - ``old_live``
+     - set by a swap, cleared in idle once the channels are quiet and no write to the old table is held
+     - the decoder's table protection
+   * - ``quiet``
+     - unchanged (no channel busy or recovering)
+     - the drain, the refresh hold and ``old_live``
+
+A RD or WR counts from the cycle in which the picker selects it. Its queue credit keeps ``queues_empty`` at 0 in that cycle and the next, its command is on the DFI in the next, and from then on the picker's ``busy`` and ``recovery`` hold it: a read until its notice has been sent and its data has ended, a write until its data has ended plus the tWR under which it was issued (the picker loads its recovery count at the WR). The drain and the refresh hold already wait on ``quiet`` after their settling cycles, and case 5 of the held-write bench shows the drain correct, so they are unchanged. The fence's latency stays that of the released databases: on a block with no burst in flight, ``pm_ack`` rises 16 cycles after the cycle in which ``pm_req`` is first sampled 1 for a re-time, and 17 cycles after it for a drain (8 settling cycles, the swap and 4 update cycles).
+
+At the ports:
+
+- A request behind a held write issues later, by as much as the bursts ahead still need. In the held-write bench, counted from the RD or WR ahead, a write behind a lone read now leaves 21 cycles later (22 after the RD, 3 after the end of its data), and one behind a lone write in PAM3 normal 27 cycles later (28 after the WR, 2 after the end of its recovery).
+- ``pm_idle`` rises later after a write, by the write's tWR (12 cycles in PAM3 normal), since it now waits for the recovery as well.
+- Nothing changes for traffic without table writes, so the column fill and the idle latency of 5 cycles stay.
+
+The RTL change is ``eco2/rtl.patch``. ``make`` applies it to copies of the ECO's sources and of the grade's (``build/eco2/src``, ``build/s1000_eco2/src``), after their own patches. The reference model gets the same rule through ``eco2/model.patch``, where each write also keeps its own tWR and a read counts until its data ends.
+
+The netlist patch and layout follow the first ECO's method, with these differences:
+
+- The new cells and nets are named ``eco2_``, so that the ECO database's own ``eco_`` cells are left alone.
+- ``u_fence.idle`` is named for the patch, since its next state also needs an empty decoder, which random values never give. ``bursts_done`` and ``old_live`` differ under random values. A patch that finds no changed register fails.
+- The new cones read ``pm_req`` and ``pm_mode`` behind their input buffers, as the start layout's logic does.
+- Hold is repaired on the new nets as well, with the same cells and margin. No register is added, so no scan link changes and the chain lengths are those of each start.
+
+.. list-table:: Second ECO layouts
+   :header-rows: 1
+
+   * - Level
+     - Start
+     - Cells added
+     - Cells removed
+     - Nets rerouted
+   * - ``sched_eco2`` (800 MHz)
+     - release 1.1's ECO layout
+     - 105
+     - 4
+     - 139
+   * - ``sched_1000_eco2`` (1,000 MHz)
+     - release 1.2's grade layout
+     - 145, and 3 from setup repair
+     - 4
+     - 139
+
+Most added cells copy the decoder's table-write hold into the next state of ``old_live``, and they lie beside the decoder's credit registers, from which they read. The rest are the status terms of the four channels and lie between the channels and the fence. Each level is signed off by its own configuration (``signoff/sched_eco2.toml``, ``signoff/sched_1000_eco2.toml``), which includes its grade's locked limits and holds pins, pin order, outline, placement, clock tree and the M8 and M9 layers against its start, with the removed gates listed.
+
 Sign-off
 --------
 

@@ -101,7 +101,38 @@ The 1,000 MHz grade has the ECO's function, cycle for cycle, so the locked bench
    * - ``tests/bench/sched_lockstep_tb.sv``
      - The grade's RTL and the ECO's side by side, the ECO's changed modules renamed (``tests/bench/rename_reference.py``), driven by the same random traffic and compared at every port in every cycle from reset. Per channel and bank it draws four rows, two of them differing from the others in row bit 12 alone, and it loads single bank groups deep so that entries refill from the SRAMs. It also writes legal timing tables, changes modes and resets once in the middle of the run. About 20,000 cycles and 2,700 to 3,000 packets per seed, seeds 1 and 2. It kills mutant 16 of the grade's draw, and fails on a decoder copy with one more bubble cycle after a table write.
 
-The directed bench finds that a held write leaves the decoder before the notices of the reads ahead of it are sent, in each of its three held cases and on the frozen, ECO and grade RTL alike. The interface asks it to wait until no burst is in flight (Interface, Registers). The bench prints a note in its sign-off runs, and ``make s1000-mode-write-strict`` runs it with ``+strict``, in which the early release fails. That run is a listed miss and fails.
+The directed bench finds that a held write leaves the decoder before the notices of the reads ahead of it are sent, in each of its three held cases and on the frozen, ECO and grade RTL alike. The interface asks it to wait until no burst is in flight (Interface, Registers). The bench prints a note in the released levels' sign-off runs. The second ECO closes this (below).
+
+Second ECO
+----------
+
+The two new RTLs (``build/eco2/src``, ``build/s1000_eco2/src``) run the locked bench unchanged, and beside it, as extra benches of ``signoff/sched_eco2.toml`` and ``signoff/sched_1000_eco2.toml``, the table-write bench and the held-write bench, both with ``+strict``. The grade's configuration also runs the lockstep bench, with the 800 MHz second ECO's changed modules as its reference, so the two new RTLs are compared at every port in every cycle.
+
+``tests/bench/sched_held_write_tb.sv`` was written from the interface specification. Each case starts on a quiet block, and every check but the early release fails in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it covers
+   * - 1
+     - A lone read on channel 0, then a write to the active table and a request behind it. The write may not leave before the read's notice has been sent and its data has ended.
+   * - 2
+     - A lone write in PAM3 normal (WL 10, tWR 12), a held write that sets tWR to 2, and a read to another row of the same bank, whose PRE must meet the old recovery.
+   * - 3
+     - The same with a held write that changes WL, and a write and a read behind it to the same bank.
+   * - 4
+     - ``pm_idle`` after a lone write: 0 until the write's data has ended plus tWR, and 1 within 4 cycles after.
+   * - 5
+     - A drain right after a lone write: ``pm_ack`` may not rise before the write's recovery has ended.
+   * - 6
+     - A write to the table that a re-time has just left, while a write from before the swap is still in flight, held until that write's recovery has ended.
+   * - 7
+     - Case 2 on channels 1, 2 and 3.
+   * - 8
+     - The fence's latency on a quiet block: ``pm_ack`` 16 cycles after ``pm_req`` is first sampled for a re-time, and 17 for a drain (Specification, Second ECO).
+
+``make eco2-strict`` runs both directed benches with ``+strict`` on both new RTLs, and they pass. ``make eco2-strict-bad`` runs them on the frozen, ECO and grade RTL, with and without ``+strict``: every run must pass without it, and on each RTL some run must fail with it, so that only an early release can fail them. The held-write bench counts 14 early releases on each released RTL, and the table-write bench 3 (``+lead=1``) and 2 (``+lead=0``). ``make eco2-diagnosis`` repeats them with ``tests/bench/hold_trace.sv`` bound into the decoder and the fence, which prints the terms of the hold when a held write leaves (run 028). The trace reads internal signals and is not part of sign-off.
 
 Sustained workload
 ------------------
@@ -120,7 +151,7 @@ Mutation and coverage
 
 The whole sign-off run 013 drew 30 mutants over all modules and 20 in control logic, and the bench then caught 26 and 17 of them (bars 26 and 14), with coverage above 90% of lines and branches. Its survivors were answered with the policy checker and the ``policy`` run, and a run of the function checks afterwards caught 29 of 30 and 20 of 20, with 100% of lines and 99.1% of branches covered.
 
-The one survivor left shortens the fence's settling wait after ``pm_req`` by one cycle. Its only effect at the pins is that ``pm_ack`` rises one cycle earlier, which the interface leaves free, and commands stop more than 10 cycles before either acknowledge. We keep no check on the acknowledge latency, since it would be tuned to the RTL rather than to the specification.
+The one survivor left shortens the fence's settling wait after ``pm_req`` by one cycle. Its only effect at the pins is that ``pm_ack`` rises one cycle earlier, which the interface leaves free, and commands stop more than 10 cycles before either acknowledge. For the second ECO the specification gives the fence's latency on a quiet block, and case 8 of the held-write bench checks it, which kills this mutant on the new RTLs. The released levels keep it as a survivor.
 
 Readings the bench makes
 ------------------------
