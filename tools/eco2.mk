@@ -77,9 +77,8 @@ $(eval $(call eco2_level,S1000_ECO2,$(S1000_ECO2_OUT),$(S1000_ECO2_SRC),$(S1000_
 
 # The grade's start layout is built by its own flow rules, in a make of their own, so
 # its patch waits on a stamp of the final DEF.
-# MAKEFLAGS is emptied so that variables given to a check's make never reach that flow.
 $(S1000_ECO2_OUT)/stamps/start: FORCE
-	MAKEFLAGS= $(MAKE) --no-print-directory s1000-final
+	$(MAKE) --no-print-directory s1000-final
 	@mkdir -p $(dir $@)
 	@sha256sum $(S1000_OUT)/flow/final/sched.def > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -118,8 +117,10 @@ $(2)/checks/check_floorplan: $(2)/final/sched.def
 		status=$$$$?; grep -E "^(ok|FAIL|check_floorplan):" $(2)/checks/check_floorplan.log; \
 		test $$$$status -eq 0 && grep -q "meets the targets" $(2)/checks/check_floorplan.log
 
+# The check's make takes the final layout as built (-o), so that its variables, which
+# make passes on in the environment, never reach a flow.
 $(2)/checks/views: $(2)/final/sched.def
-	$$(MAKE) --no-print-directory $(2)/views/sched.lef $$($(1)_CHECK_VARS)
+	$$(MAKE) --no-print-directory -o $(2)/final/sched.def $(2)/views/sched.lef $$($(1)_CHECK_VARS)
 endef
 
 $(eval $(call eco2_checks,ECO2,$(ECO2_OUT),$(ECO2_SRC),constraints/sched_func.sdc,flow/config.mk,$(ECO_CHAINS)))
@@ -135,9 +136,9 @@ eco2-check-scan_shift eco2-check-xprop eco2-check-slvt_share: eco2-check-%: $(EC
 s1000-eco2-check-scan_shift s1000-eco2-check-xprop s1000-eco2-check-slvt_share: s1000-eco2-check-%: $(S1000_ECO2_OUT)/final/sched.def
 	$(MAKE) --no-print-directory $* $(S1000_ECO2_CHECK_VARS)
 eco2-check-views_sdc_check: $(ECO2_OUT)/checks/views
-	$(MAKE) --no-print-directory views_sdc_check $(ECO2_CHECK_VARS)
+	$(MAKE) --no-print-directory -o $(ECO2_OUT)/final/sched.def views_sdc_check $(ECO2_CHECK_VARS)
 s1000-eco2-check-views_sdc_check: $(S1000_ECO2_OUT)/checks/views
-	$(MAKE) --no-print-directory views_sdc_check $(S1000_ECO2_CHECK_VARS)
+	$(MAKE) --no-print-directory -o $(S1000_ECO2_OUT)/final/sched.def views_sdc_check $(S1000_ECO2_CHECK_VARS)
 eco2-views: $(ECO2_OUT)/checks/views
 s1000-eco2-views: $(S1000_ECO2_OUT)/checks/views
 
