@@ -304,8 +304,8 @@ These cases were found by the diagnosis run, the benches, the sign-off of the fi
      - Case 7 of ``sched_held_write_tb`` repeats the lone write on channels 1 to 3.
      - The mutants of the final whole sign-offs
    * - E9
-     - Mutant 9 of ``sched_eco2`` (the fence's settling cycles one shorter) survived: no bench checked the fence's latency, and one cycle less still meets the interface.
+     - Mutant 9 of ``sched_eco2`` (``wait_count != 1`` in place of ``!= 0`` in the fence's settling state, in the logic of ``issue_en``) survived. No bench checked the fence's latency.
      - minor
-     - Case 8 of ``sched_held_write_tb`` checks the latency that the specification gives (16 cycles for a re-time and 17 for a drain on a quiet block).
-     - The mutants of the final whole sign-offs
+     - Case 8 of ``sched_held_write_tb`` checks the latency that the specification gives (16 cycles for a re-time and 17 for a drain on a quiet block), and fails on a copy with the settling condition changed in the fence's state logic. The mutant itself still survives: it changes the condition only in the logic of ``issue_en``, which every branch of the settling state leaves as it is, so we found no input that it changes. Sign-off's proof did not decide it.
+     - Case 8 on a mutated copy (run 029); a listed survivor
 

@@ -455,17 +455,17 @@ The netlist patch and layout follow the first ECO's method, with these differenc
      - Start
      - Cells added
      - Cells removed
-     - Nets rerouted
+     - Nets rerouted (sign-off's count)
    * - ``sched_eco2`` (800 MHz)
      - release 1.1's ECO layout
      - 105
      - 4
-     - 139
+     - 257
    * - ``sched_1000_eco2`` (1,000 MHz)
      - release 1.2's grade layout
-     - 145, and 3 from setup repair
+     - 144
      - 4
-     - 139
+     - 296
 
 Most added cells copy the decoder's table-write hold into the next state of ``old_live``, and they lie beside the decoder's credit registers, from which they read. The rest are the status terms of the four channels and lie between the channels and the fence. Each level is signed off by its own configuration (``signoff/sched_eco2.toml``, ``signoff/sched_1000_eco2.toml``), which includes its grade's locked limits and holds pins, pin order, outline, placement, clock tree and the M8 and M9 layers against its start, with the removed gates listed.
 

@@ -151,7 +151,7 @@ Mutation and coverage
 
 The whole sign-off run 013 drew 30 mutants over all modules and 20 in control logic, and the bench then caught 26 and 17 of them (bars 26 and 14), with coverage above 90% of lines and branches. Its survivors were answered with the policy checker and the ``policy`` run, and a run of the function checks afterwards caught 29 of 30 and 20 of 20, with 100% of lines and 99.1% of branches covered.
 
-The one survivor left shortens the fence's settling wait after ``pm_req`` by one cycle. Its only effect at the pins is that ``pm_ack`` rises one cycle earlier, which the interface leaves free, and commands stop more than 10 cycles before either acknowledge. For the second ECO the specification gives the fence's latency on a quiet block, and case 8 of the held-write bench checks it, which kills this mutant on the new RTLs. The released levels keep it as a survivor.
+The one survivor left shortens the fence's settling wait after ``pm_req`` by one cycle. Its only effect at the pins is that ``pm_ack`` rises one cycle earlier, which the interface leaves free, and commands stop more than 10 cycles before either acknowledge. For the second ECO the specification gives the fence's latency on a quiet block, and case 8 of the held-write bench checks it. It fails on a copy whose settling wait is one cycle shorter. Sign-off's draw for ``sched_eco2`` changes the same condition only in the logic of ``issue_en``, which the settling state never assigns, and that mutant survives every bench (Design review, E9).
 
 Readings the bench makes
 ------------------------

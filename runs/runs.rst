@@ -238,3 +238,27 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 8,664 frozen, 8,678 ECO, 8,892 grade (sign-off's count)
+   * - 028 diagnosis of the held table write on the released ECO RTL (directed benches with a trace of the hold)
+     - simulation only
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 029 second ECO on release 1.1's ECO layout, whole sign-off of ``sched_eco2`` with ``--record``
+     - sign-off PASS, 29 checks
+     - +111.7
+     - 0
+     - +7.1
+     - 0
+     - 0 (routing passed)
+     - 8,686 (sign-off's count)
+   * - 030 second ECO on release 1.2's grade layout, whole sign-off of ``sched_1000_eco2`` with ``--record``
+     - sign-off PASS, 29 checks
+     - +42.6
+     - 0
+     - +11.0
+     - 0
+     - 0 (routing passed)
+     - 8,902 (sign-off's count)

@@ -29,6 +29,21 @@ sched_1000,setup_slack_ns,0.044872
 sched_1000,synth_cells,53000
 sched_1000,timed_endpoints,46290
 sched_1000,wire_length_um,372284
+sched_1000_eco2,bench_column_fill_pct,96
+sched_1000_eco2,bench_idle_latency_cycles,5
+sched_1000_eco2,cell_area_um2,8901.89
+sched_1000_eco2,core_area_um2,20886.7
+sched_1000_eco2,die_area_um2,21723.6
+sched_1000_eco2,excepted_endpoints,2
+sched_1000_eco2,exceptions,5
+sched_1000_eco2,hold_slack_ns,0.01101
+sched_1000_eco2,max_delays_ns,1
+sched_1000_eco2,period_ns,1
+sched_1000_eco2,power_mw,166.874
+sched_1000_eco2,setup_slack_ns,0.042556
+sched_1000_eco2,synth_cells,53167
+sched_1000_eco2,timed_endpoints,46290
+sched_1000_eco2,wire_length_um,373628
 sched_eco,bench_column_fill_pct,96
 sched_eco,bench_idle_latency_cycles,5
 sched_eco,cell_area_um2,8677.78
@@ -44,3 +59,18 @@ sched_eco,setup_slack_ns,0.119754
 sched_eco,synth_cells,50764
 sched_eco,timed_endpoints,46218
 sched_eco,wire_length_um,358696
+sched_eco2,bench_column_fill_pct,96
+sched_eco2,bench_idle_latency_cycles,5
+sched_eco2,cell_area_um2,8685.79
+sched_eco2,core_area_um2,20886.7
+sched_eco2,die_area_um2,21723.6
+sched_eco2,excepted_endpoints,2
+sched_eco2,exceptions,5
+sched_eco2,hold_slack_ns,0.007105
+sched_eco2,max_delays_ns,1.25
+sched_eco2,period_ns,1.25
+sched_eco2,power_mw,133.767
+sched_eco2,setup_slack_ns,0.111666
+sched_eco2,synth_cells,50664
+sched_eco2,timed_endpoints,46218
+sched_eco2,wire_length_um,359905
