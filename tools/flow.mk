@@ -43,7 +43,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route final views views_sdc_check views_sdc_check_bad clock_report clock_report_bad image final_image check_floorplan check_floorplan_bad equivalence FORCE
+.PHONY: synth floorplan place cts grt route final views views_sdc_check views_sdc_check_bad clock_report clock_report_bad image final_image check_floorplan check_floorplan_bad equivalence FORCE
 FORCE:
 comma := ,
 
@@ -118,6 +118,15 @@ $(FLOW_OUT)/route.def: $(FLOW_OUT)/stamps/route
 	grep -hE "DRT-0199|Number of violations|violations" $(ORFS_LOGS)/5_2_route.log | tail -4
 
 route: $(FLOW_OUT)/route.def
+
+# A global route of the clocked placement alone, for trials of an outline: the flow's
+# global route step with its timing repair, and nothing after it.
+$(FLOW_OUT)/grt.log: $(FLOW_OUT)/stamps/route $(FLOW_OUT)/cts.def
+	$(ORFS) do-grt
+	cp $(ORFS_LOGS)/5_1_grt.log $@
+	grep -hE "GRT-0096|overflow|worst slack|^tns" $@ | tail -8
+
+grt: $(FLOW_OUT)/grt.log
 
 # FINISHING
 # GDS, final DEF, netlist and SDC from the flow, SPEF for each corner.
