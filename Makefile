@@ -14,6 +14,7 @@ all: place
 FROZEN_CHAINS := 679,679,679,680,679,679,679,680,679,679,679,680,678,679,679,679
 ECO_CHAINS := 680,680,679,680,679,679,679,680,680,679,679,680,683,679,679,679
 S1000_CHAINS := 680,681,681,681,680,681,681,681,680,681,681,681,680,680,680,681
+COMPACT_CHAINS :=
 
 include tools/flow.mk
 include tools/checks.mk
@@ -24,6 +25,7 @@ include speed/speed.mk
 include tools/speed.mk
 include eco2/eco2.mk
 include tools/eco2.mk
+include compact/compact.mk
 
 # FUNCTION
 # Testbench runs, coverage and mutants on the RTL, as sign-off runs them.

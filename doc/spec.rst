@@ -469,6 +469,69 @@ The netlist patch and layout follow the first ECO's method, with these differenc
 
 Most added cells copy the decoder's table-write hold into the next state of ``old_live``, and they lie beside the decoder's credit registers, from which they read. The rest are the status terms of the four channels and lie between the channels and the fence. Each level is signed off by its own configuration (``signoff/sched_eco2.toml``, ``signoff/sched_1000_eco2.toml``), which includes its grade's locked limits and holds pins, pin order, outline, placement, clock tree and the M8 and M9 layers against its start, with the removed gates listed.
 
+Compact 800 MHz block
+---------------------
+
+``sched_compact`` is release 1.3's 800 MHz function (the sources of ``sched_eco2``: the frozen RTL with the ECO's and the second ECO's patches) taken from synthesis to GDS again in a 2:1 outline at most 17,379 um2, 0.8 of the released 21,724 um2. It is a new layout, not an ECO: the top places it anew, so every pin keeps the edge and the order along that edge of the frozen layout, and only the places scale. The function, the ports, the clock, the modes, the scan chains and every target of the specification are those of ``sched``; only the die area goal is smaller.
+
+Floorplan estimate
+~~~~~~~~~~~~~~~~~~
+
+Written from the synthesis of the compact block's RTL (``make compact-floorplan``: the netlist equals that of ``sched_eco2``) and its floorplan, before the first placement.
+
+.. list-table:: Area of the compact block
+   :header-rows: 1
+
+   * - Item
+     - Released block (um2)
+     - Compact block (um2)
+   * - standard cells before scan (50,664 cells)
+     - 7,387.8 (frozen RTL)
+     - 7,389.3
+   * - 20 macros by their LEF (6.08 x 16.8 um)
+     - 2,042.9
+     - 2,042.9
+   * - the same with halos of 1.0 by 1.08 um
+     - 3,063.9
+     - 3,063.9
+   * - 8 pin channels of 6.024 by 16.8 um
+     - 809.6
+     - 809.6
+   * - gap of 2 um between the two pairs of a slice (run 005), 4 gaps of 2 x 16.8 um, inside the halos' sum
+     - 134.4
+     - 134.4
+   * - core
+     - 205.74 x 101.52 = 20,886.7 (376 rows)
+     - 183.60 x 90.45 = 16,606.6 (335 rows)
+   * - die, with a 1.35 um margin
+     - 208.44 x 104.22 = 21,723.6
+     - 186.30 x 93.15 = 17,353.8
+   * - placeable: core less macros with halos and channels
+     - 17,013.2
+     - 12,733.1
+   * - starting utilization: cells before scan, macros with halos, channels, over the core
+     - 53.9%
+     - 67.8%
+   * - standard cells after the scan swap, with taps, at the floorplan (the flow's design area less the macros)
+     - 8,324 (frozen RTL)
+     - 8,319
+   * - uniform density that placement sees: those cells over the placeable area
+     - 48.9%
+     - 65.3%
+
+335 rows give an exact 2:1 die, 186.30 by 93.15 um, within the goal; 336 rows give 17,458 um2 and miss it. The core is 3,400 sites of 0.054 um wide. The two middle halos of each slice's row touch across the 2 um pair gap, so the gap adds no area to the halos' sum. The saving of 4,370 um2 comes from the placeable area alone, which shrinks by 25%; the macros, their halos and the pin channels stay.
+
+Placement is set to a target density of 0.70, above the uniform 65.3%, so that the placer can spread the densest regions (the window bands under the macro row, the pin channels and the picker cones) without running out of room, and the flow's settings name 68% as the starting utilization that the floorplan check holds. The released block placed at 0.62 over 48.9%.
+
+Macros:
+
+- The 16 queue macros stand in facing pairs on the north edge, tops on the core edge (y 74.98 to 91.78 um), with the 6.024 um pin channel in each pair and the 2 um gap between the pairs of a slice. Each slice is 45.90 um wide and its row 38.37 um, centred in it: 153.5 of the 183.6 um core width. Between the rows of neighbouring slices 7.5 um stay free.
+- The 4 log macros are stacked on the east edge from the core's south edge (y 1.39 to 68.59 um, x 178.85 to 184.93 um), unrotated with their pins facing west. The stack ends 6.4 um below the macro row, more than the two halos, so the easternmost queue pair keeps its place in slice 3 and stands over the top of the log column; the row does not move west.
+
+Pins (design review C1): every signal pin keeps the layer, shape and edge of the frozen layout's pin, and its place along the edge times 0.893782 (186.30 / 208.44; the heights give the same ratio), put on the nearest track of its layer. Where two neighbours would come closer than two tracks (0.096 um, the released spacing), the later one moves on, so the order along each edge stays. ``flow/pins_compact.tcl`` fixes all 366 signal pins before the pin placer runs. The 98 request pins and ``req_ready`` then span about 70.9 to 115.4 um of the north edge, over the rows of slices 1 and 2, and reach the decoder over the macros on M5 to M7 as released; the 7.5 um between those rows would not hold them. ``clk`` stands at about 182.8 um on the north edge, the DFI pins under their slices, the notices beside the log stack (1.3 to 51.8 um) and ``pm_``, ``scan_`` and ``rst_n`` on the west edge.
+
+Routability (design review C3) is the first risk: the same cells go into 25% less free area. The first layout is a trial up to global routing, judged before anything else is built by the figures in its run record.
+
 Sign-off
 --------
 
