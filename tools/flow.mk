@@ -43,7 +43,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts grt route final views views_sdc_check views_sdc_check_bad clock_report clock_report_bad image final_image check_floorplan check_floorplan_bad equivalence FORCE
+.PHONY: synth floorplan place cts grt congestion_map route final views views_sdc_check views_sdc_check_bad clock_report clock_report_bad image final_image check_floorplan check_floorplan_bad equivalence FORCE
 FORCE:
 comma := ,
 
@@ -127,6 +127,16 @@ $(FLOW_OUT)/grt.log: $(FLOW_OUT)/stamps/route $(FLOW_OUT)/cts.def
 	grep -hE "GRT-0096|overflow|worst slack|^tns" $@ | tail -8
 
 grt: $(FLOW_OUT)/grt.log
+
+# CONGESTION MAP
+# The global router's usage and capacity of each gcell, read from the database after
+# global routing, drawn by scripts/congestion_map.py in windows of 4 x 4 gcells.
+CONGESTION_MAP ?= $(FLOW_OUT)/congestion.png
+
+congestion_map: $(FLOW_OUT)/grt.log flow/congestion.tcl scripts/congestion_map.py
+	CONGESTION_ODB=$(ORFS_RESULTS)/5_1_grt.odb CONGESTION_CSV=$(abspath $(FLOW_OUT))/congestion.csv \
+		$(PNR_EXE) -exit flow/congestion.tcl > $(FLOW_OUT)/congestion.log 2>&1 || { tail -20 $(FLOW_OUT)/congestion.log; exit 1; }
+	python3 scripts/congestion_map.py $(FLOW_OUT)/congestion.csv 4 $(CONGESTION_MAP)
 
 # FINISHING
 # GDS, final DEF, netlist and SDC from the flow, SPEF for each corner.
