@@ -14,3 +14,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_compact.tcl
 export FROZEN_PIN_DEF = $(PROJECT_DIR)/build/flow/place.def
 # Above the uniform density of the cells after scan over the free core area.
 export PLACE_DENSITY = 0.70
+
+# CLOCK TREE
+# The register files' clock buffers hang one level higher in the register tree.
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair_compact.tcl
