@@ -48,11 +48,12 @@ ci:
 	bash .ci/checks.sh
 
 # SIGN-OFF
-# Rebuilds the frozen layout, the ECO on it, the 1,000 MHz grade and the second ECO on
-# the ECO and on the grade, with the hand-off views of each, runs the whole sign-off of
-# each, then the project's own checks on each final netlist, and compares the frozen and
-# ECO layouts with release 1.1 and the grade's with release 1.2. Every step runs, and the
-# target fails if any of them did.
+# Rebuilds the frozen layout, the ECO on it, the 1,000 MHz grade, the second ECO on the
+# ECO and on the grade, and the compact block, with the hand-off views of each, runs the
+# whole sign-off of each, then the project's own checks on each final netlist, and
+# compares the frozen and ECO layouts with release 1.1, the grade's with release 1.2 and
+# the second ECO's with release 1.3. Every step runs, and the target fails if any of
+# them did.
 SIGNOFF_ECO_CONFIG := signoff/sched_eco.toml
 OWN_CHECKS = clock_report clock_report_bad check_floorplan check_floorplan_bad \
 	scan_shift scan_shift_bad xprop xprop_bad slvt_share slvt_share_bad views_sdc_check views_sdc_check_bad \
@@ -67,7 +68,7 @@ SIGNOFF_ECO2_CONFIG := signoff/sched_eco2.toml
 SIGNOFF_1000_ECO2_CONFIG := signoff/sched_1000_eco2.toml
 ECO2_LEVEL_CHECKS = eco2-patch-bad eco2-strict eco2-strict-bad
 
-signoff: final views s1000-final s1000-views eco2 s1000-eco2 eco2-views s1000-eco2-views
+signoff: final views s1000-final s1000-views eco2 s1000-eco2 eco2-views s1000-eco2-views compact-final compact-views
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sched -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/sched.log; \
@@ -101,18 +102,26 @@ signoff: final views s1000-final s1000-views eco2 s1000-eco2 eco2-views s1000-ec
 		$(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 \
 			&& echo "PASS  $$check" || { echo "FAIL  $$check"; status=1; }; \
 	done; \
+	signoff run $(SIGNOFF_COMPACT_CONFIG) --out build/signoff/sched_compact -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/sched_compact.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for check in $(COMPACT_OWN_CHECKS) check-floorplan-bad; do \
+		$(MAKE) --no-print-directory compact-$$check > build/signoff/compact_$$check.log 2>&1 \
+			&& echo "PASS  compact $$check" || { echo "FAIL  compact $$check"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory layout_digest || status=1; \
 	exit $$status
 
 # LAYOUT DIGESTS
 # SHA-256 of each design's DEF, and of its GDS with the write times zeroed. The frozen
-# and ECO layouts must equal release 1.1's and the grade's release 1.2's, since nothing
-# that came later changes what their builds read. The second ECO's are printed.
+# and ECO layouts must equal release 1.1's, the grade's release 1.2's and the second
+# ECO's release 1.3's, since nothing that came later changes what their builds read. The
+# compact block's are printed.
 RELEASE_DIGESTS = runs/release-1.1.sha256
-RELEASED = runs/release-1.1.sha256 runs/release-1.2.sha256
+RELEASED = runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256
 LAYOUTS = build/flow/final/sched.def build/flow/final/sched.gds build/eco/final/sched.def build/eco/final/sched.gds \
 	$(S1000_OUT)/flow/final/sched.def $(S1000_OUT)/flow/final/sched.gds \
-	$(ECO2_OUT)/final/sched.def $(ECO2_OUT)/final/sched.gds $(S1000_ECO2_OUT)/final/sched.def $(S1000_ECO2_OUT)/final/sched.gds
+	$(ECO2_OUT)/final/sched.def $(ECO2_OUT)/final/sched.gds $(S1000_ECO2_OUT)/final/sched.def $(S1000_ECO2_OUT)/final/sched.gds \
+	$(COMPACT_FINAL)/sched.def $(COMPACT_FINAL)/sched.gds
 DIGEST_BAD = build/checks/layout_digest_bad
 
 .PHONY: layout_digest layout_digest_bad

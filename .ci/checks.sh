@@ -57,5 +57,11 @@ step eco2_strict make eco2-strict
 step eco2_strict_bad make eco2-strict-bad
 step eco2_model_test make eco2-model-test
 
+# Compact block: its placement from its own synthesis, the floorplan check with its chain
+# lengths and pin edges, and the check's refusal of a die that is not 2:1
+step compact_place make compact-place
+step compact_floorplan make compact-check-floorplan
+step compact_floorplan_bad make compact-check-floorplan-bad
+
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
