@@ -48,7 +48,7 @@ Pictures
 --------
 
 - ``runs/sched_compact_place.png`` (``make compact-place-image``): the placed layout of trial 1. The cells fill the free area evenly, the pin channels hold only pin escapes, and the 7.5 um between the slices' macro rows take some logic.
-- ``runs/sched_compact_congestion.png`` (``make compact-congestion-map``): usage over capacity of M2 to M7 in windows of 4 by 4 gcells (about 2.3 um), as the global router left them in the database, from dark blue at 0 through green and yellow to red at 100%. This measure counts the raw capacity, not the share that detailed routing can fill which the router's own figure above uses, so its numbers differ: its fullest window is 94%, over the channel 2 macro row at (109.4, 75.2) um, 8.2% of the windows are above 80% and 1.0% above 90%, all of these over the macros and the log column. Every window of the rest of the die, the window bands under the macro row and the picker cones included, stays at or below 77%.
+- ``runs/sched_compact_congestion.png`` (``make compact-congestion-map``), first drawn from trial 1 and since drawn again from the final layout's global route (run 033), whose figures are nearly the same: usage over capacity of M2 to M7 in windows of 4 by 4 gcells (about 2.3 um), as the global router left them in the database, from dark blue at 0 through green and yellow to red at 100%. This measure counts the raw capacity, not the share that detailed routing can fill which the router's own figure above uses, so its numbers differ. On trial 1 its fullest window was 94%, over the channel 2 macro row at (109.4, 75.2) um, 8.2% of the windows are above 80% and 1.0% above 90%, all of these over the macros and the log column. Every window of the rest of the die, the window bands under the macro row and the picker cones included, stays at or below 77%.
 
 Report lines
 ------------

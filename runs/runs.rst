@@ -270,3 +270,27 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - sign-off's counts as in runs 027, 029 and 030
+   * - 032 compact outline, routability trial 1 (186.30 x 93.15 um, density 0.70)
+     - global route (pass: tightest spot 88%)
+     - +98.3
+     - 0
+     - not read
+     - 0
+     - not routed
+     - 10,792 with macros (flow's design area)
+   * - 033 compact block, layout 1 (settings of commit ac45e04), whole sign-off
+     - sign-off, all but ``record`` passed; clock skew 79.3 of 80 ps
+     - +132.6
+     - 0
+     - +13.4
+     - 0
+     - 0 (routing passed)
+     - 8,655 (sign-off's count)
+   * - 033 compact block, layout 2 (commit a4306b8), whole sign-off of ``sched_compact`` with ``--record``
+     - sign-off PASS, 29 checks
+     - +157.3
+     - 0
+     - +10.9
+     - 0
+     - 0 (routing passed)
+     - 8,631 (sign-off's count)

@@ -44,6 +44,21 @@ sched_1000_eco2,setup_slack_ns,0.042556
 sched_1000_eco2,synth_cells,53167
 sched_1000_eco2,timed_endpoints,46290
 sched_1000_eco2,wire_length_um,373628
+sched_compact,bench_column_fill_pct,96
+sched_compact,bench_idle_latency_cycles,5
+sched_compact,cell_area_um2,8631.35
+sched_compact,core_area_um2,16606.6
+sched_compact,die_area_um2,17353.8
+sched_compact,excepted_endpoints,2
+sched_compact,exceptions,5
+sched_compact,hold_slack_ns,0.010854
+sched_compact,max_delays_ns,1.25
+sched_compact,period_ns,1.25
+sched_compact,power_mw,134.041
+sched_compact,setup_slack_ns,0.157312
+sched_compact,synth_cells,50664
+sched_compact,timed_endpoints,46186
+sched_compact,wire_length_um,333319
 sched_eco,bench_column_fill_pct,96
 sched_eco,bench_idle_latency_cycles,5
 sched_eco,cell_area_um2,8677.78
