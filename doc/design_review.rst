@@ -309,3 +309,58 @@ These cases were found by the diagnosis run, the benches, the sign-off of the fi
      - Case 8 of ``sched_held_write_tb`` checks the latency that the specification gives (16 cycles for a re-time and 17 for a drain on a quiet block), and fails on a copy with the settling condition changed in the fence's state logic. The mutant itself still survives: it changes the condition only in the logic of ``issue_en``, which every branch of the settling state leaves as it is, so we found no input that it changes. Sign-off's proof did not decide it.
      - Case 8 on a mutated copy (run 029); a listed survivor
 
+
+Review of the compact derivative plan
+-------------------------------------
+
+A review of the compact block's plan, by reading, checked it against the requirements, its locked limits and the released design's floorplan, grid, clock and pin scripts, run records and sign-off configurations. Its rows are numbered C1 to C4 within this section. The specification's section on the compact block carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan put the request pins in the gap between the two middle slices' macro rows. In the compact die that gap is about 7.5 um, under two M5 tracks for 98 pins, and a pin placer left to pack them picks its own order.
+     - serious
+     - Every signal pin keeps its frozen place scaled by 0.893782, on the nearest track and at least two tracks from its neighbour, fixed before the pin placer runs (``flow/pins_compact.tcl``). The request pins span 70.9 to 115.6 um, over the rows of slices 1 and 2; 198 pins moved on by at most 0.34 um to keep the two tracks.
+     - ``frozen`` (``pin_order``) of the compact whole sign-off and the floorplan check's pin edges (run 033); the placement picture of run 032
+   * - C2
+     - The plan made the pin-order comparison a project check against release 1.3's layout, which duplicates sign-off's own comparison and reads a layout that CI does not build.
+     - serious
+     - ``signoff/sched_compact.toml`` has a ``[frozen]`` table against the frozen layout with keep ``pin_order`` only. The project's floorplan check holds the 2:1 ratio and the pin edges on the placed database that CI builds.
+     - ``frozen`` of the compact whole sign-off: pin order unchanged across the two outlines (run 033); ``make compact-check-floorplan-bad`` refuses a die 2.7 um taller for its ratio
+   * - C3
+     - The plan called the wiring roomy. The same cells go into 25% less free area, at a uniform density of about 65% against the released 49%, and the tightest spot was estimated to rise from 83% to about 96%.
+     - serious
+     - A placed and globally routed trial came first, with a placement density of 0.70 above the uniform 65.3% and its pass figures written before the run (no overflow, tightest spot at most 90%, setup within 5% of the period).
+     - Run 032, trial 1: no overflow, tightest spot 88%, setup +98.3 ps at global route. The estimate of 96% was pessimistic; the fullest windows lie over the queue macros, not in the window bands.
+   * - C4
+     - The plan expected the drop to grow with the smaller die and proposed the grade's M6 and M7 straps, which would take tracks from the congested window bands.
+     - serious
+     - The first drop map decides; strengthen first by V7 and V8 cuts beside the register files, and only then by M6 or M7 straps.
+     - The compact whole sign-off's ``ir`` (run 033): 2.23% on VDD and 2.20% on VSS with the released grid, the worst points at register files' supply pins; no strengthening was needed (``runs/sched_compact_drop.png``)
+
+Found during the compact block's layout
+---------------------------------------
+
+This case was found by the project's clock report on the first routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C5
+     - In the compact block's shorter tree the registers' clock pins ended at 208.2 ps at SS, but the register files, whose buffers hang on the net above the nearest leaf buffer, at up to 221.8 ps, and the earliest clock gate copy at 142.5 ps: a skew of 79.3 ps against the 80 ps limit, where the released block kept 9.8 ps.
+     - minor
+     - In the compact block only, each register file's clock buffer hangs one level higher in the register tree (``flow/clock_repair_compact.tcl``), which puts the register files at 176.5 to 203.3 ps, inside the registers' spread. The other levels keep their hook, so their layouts are unchanged.
+     - ``make compact-clock_report``: 70.7 ps of skew at SS (run 033)

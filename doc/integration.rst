@@ -279,3 +279,91 @@ The block now meets the interface's rule for held table writes (Interface, Regis
 - ``pm_idle`` rises later after a write, by the write's tWR (12 cycles in PAM3 normal), because it now waits for the write's recovery as well as its data. A power manager that waits for ``pm_idle`` before a power-state change therefore waits up to tWR longer.
 
 Traffic without table writes is unchanged, and so are the column fill, the idle latency of 5 cycles and the fence's latency. ``make eco2-views`` and ``make s1000-eco2-views`` write the same set of views as for ``sched`` into ``build/eco2/views`` and ``build/s1000_eco2/views``, by the same rule, one Liberty corner per session. The views of release 1.3 are those that its release run wrote. Scan has the same 16 chains and lengths as each start database, since the ECO adds no register.
+
+Compact block (release 1.4)
+---------------------------
+
+Release 1.4 adds ``sched_compact``, the 800 MHz block in a smaller outline for the next tape-out's eight instances. Its function, ports, port budgets, modes, clock and reset are those of ``sched_eco2``: the same RTL (release 1.3's 800 MHz function), so requests behind held table writes and ``pm_idle`` after a write behave as described for the second ECO above, the column fill and the idle latency of 5 cycles stay, and the fence's latency stays. It is a new layout, not a drop-in: the top gives it a smaller slot and places it anew.
+
+Outline and supplies
+~~~~~~~~~~~~~~~~~~~~
+
+- Die 186.30 by 93.15 um (17,354 um2, against 208.44 by 104.22 um and 21,724 um2), a 2:1 rectangle; core 1.35 um inside the die on every side.
+- Supply pins: the M9 straps, 17 for VDD and 17 for VSS, each 1.6 um wide and 90.5 um long, in VSS and VDD pairs every 10.8 um (VSS at x = 7.9 um and VDD at x = 10.7 um, up to 180.7 and 183.5 um). The top's grid joins them from above, as for the released block; signals cross the block only above M7.
+- The 16 queue macros lie along the north edge (y 74.98 to 91.78 um) and the 4 log macros in a column at the east edge (x 178.85 to 184.93 um, y 1.39 to 68.59 um).
+
+Pins
+~~~~
+
+Every signal pin is on the edge of the released block's pin, in the same order along that edge, on the same layer (M5 on the north and south edges, M4 on the east and west edges) and with the same shape. Its place along the edge is the released place times 0.893782, on the nearest track, moved on by at most 0.34 um where two neighbours would otherwise come closer than two tracks.
+
+.. list-table:: Pin places along each edge (um from the west or south corner)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Released block
+     - Compact block
+   * - north
+     - ``req_valid``, ``req_ready``, ``req_data``
+     - 79.31 to 129.13
+     - 70.91 to 115.55
+   * - north
+     - ``clk``
+     - 204.49
+     - 182.75
+   * - south
+     - ``dfi0_*``, ``dfi1_*``, ``dfi2_*``, ``dfi3_*``
+     - 5.68 to 51.76, 74.51 to 103.21, 105.23 to 154.57, 156.68 to 199.88
+     - 5.05 to 46.57, 66.59 to 92.41, 94.04 to 138.30, 140.03 to 178.81
+   * - east
+     - ``ntc0_*``, ``ntc1_*``, ``ntc2_*``, ``ntc3_*``
+     - 1.45 to 2.99, 15.56 to 23.92, 31.60 to 38.70, 50.12 to 58.00
+     - 1.31 to 2.84, 13.93 to 21.37, 28.24 to 34.62, 44.80 to 51.85
+   * - west
+     - ``rst_n``, ``pm_*``, ``scan_en``
+     - 2.03; 26.99 to 29.96; 52.14
+     - 1.84; 24.11 to 26.80; 46.62
+   * - west
+     - ``scan_in``, ``scan_out``
+     - 9.90 to 97.07
+     - 8.84 to 86.75
+
+What the top changes
+~~~~~~~~~~~~~~~~~~~~
+
+- The slot of each instance shrinks to the outline above, and the top's routes to the block's pins end at the scaled places. The NoC router, the PHY and the data path face the same edges as before.
+- The top's grid meets the new M9 strap places.
+- The views are new: ``make compact-views`` writes the same set as for ``sched``, by the same rule and one Liberty corner per session, into ``build/compact/flow/views``. The port budgets are those of ``sched`` and the SDCs are written the same way.
+- The clock tree is new, and the top balances the ``clk`` pins against the insertion below, measured by ``make compact-clock_report`` on the final layout with the SPEF of each corner, nominal arrivals without the derates.
+- Scan has 16 chains of 679 to 680 flops (679,680,680,680,679,680,680,680,679,680,680,680,679,679,679,680, chain 0 first), so test patterns are new.
+
+.. list-table:: Clock insertion of the compact block
+   :header-rows: 1
+
+   * - Corner
+     - Registers, min (ps)
+     - Registers, max (ps)
+     - All sinks, min (ps)
+     - All sinks, max (ps)
+     - Skew (ps)
+   * - SS
+     - 185.1
+     - 215.7
+     - 145.0
+     - 215.7
+     - 70.7
+   * - TT
+     - 144.7
+     - 168.0
+     - 115.2
+     - 168.0
+     - 52.8
+   * - FF
+     - 123.7
+     - 143.2
+     - 99.8
+     - 143.2
+     - 43.4
+
+All sinks include the 212 clock gate copies and the 40 clock pins of the register-file macros besides the 10,876 registers. The latest sink at every corner is a register of a queue in channel 1, and the earliest a clock gate copy in a queue of channel 2.

@@ -134,6 +134,11 @@ The two new RTLs (``build/eco2/src``, ``build/s1000_eco2/src``) run the locked b
 
 ``make eco2-strict`` runs both directed benches with ``+strict`` on both new RTLs, and they pass. ``make eco2-strict-bad`` runs them on the frozen, ECO and grade RTL, with and without ``+strict``: every run must pass without it, and on each RTL some run must fail with it, so that only an early release can fail them. The held-write bench counts 14 early releases on each released RTL, and the table-write bench 3 (``+lead=1``) and 2 (``+lead=0``). ``make eco2-diagnosis`` repeats them with ``tests/bench/hold_trace.sv`` bound into the decoder and the fence, which prints the terms of the hold when a held write leaves (run 028). The trace reads internal signals and is not part of sign-off.
 
+Compact block
+-------------
+
+``sched_compact`` is built from the second ECO's 800 MHz sources (``build/eco2/src``), so ``signoff/sched_compact.toml`` runs the same locked bench and the same two strict directed benches as ``signoff/sched_eco2.toml``, with coverage and mutants, on its own whole sign-off. The gate-level simulation, equivalence and RTL checks of that sign-off run on the compact block's own netlist. The project's own checks of ``sched`` run on its final layout with its chain lengths (``make compact-own-checks``): clock report, floorplan and scan check, scan shift through all 16 chains, the four-state reset run, the SLVT share and the stand-alone SDC check. The floorplan check's bad case for this block is a copy of its floorplan with the die 2.7 um taller, which the check must refuse for its ratio (``make compact-check-floorplan-bad``). CI places the block and runs its floorplan check and that bad case.
+
 Sustained workload
 ------------------
 
