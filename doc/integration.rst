@@ -334,7 +334,7 @@ What the top changes
 
 - The slot of each instance shrinks to the outline above, and the top's routes to the block's pins end at the scaled places. The NoC router, the PHY and the data path face the same edges as before.
 - The top's grid meets the new M9 strap places.
-- The views are new: ``make compact-views`` writes the same set as for ``sched``, by the same rule and one Liberty corner per session, into ``build/compact/flow/views``. The port budgets are those of ``sched`` and the SDCs are written the same way.
+- The views are new: ``make compact-views`` writes the same set as for ``sched``, by the same rule and one Liberty corner per session, into ``build/compact/flow/views``. The views of release 1.4 are those that its release run 034 wrote, and their SDCs passed ``make compact-views_sdc_check`` there. The port budgets are those of ``sched`` and the SDCs are written the same way.
 - The clock tree is new, and the top balances the ``clk`` pins against the insertion below, measured by ``make compact-clock_report`` on the final layout with the SPEF of each corner, nominal arrivals without the derates.
 - Scan has 16 chains of 679 to 680 flops (679,680,680,680,679,680,680,680,679,680,680,680,679,679,679,680, chain 0 first), so test patterns are new.
 

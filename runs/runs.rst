@@ -294,3 +294,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 8,631 (sign-off's count)
+   * - 034 release 1.4 from a clean checkout of commit 5bf7ac7
+     - six layouts rebuilt, six whole sign-offs and release runs (PASS)
+     - +119.1 frozen, +119.8 ECO, +44.9 grade, +111.7 and +42.6 second ECOs, +157.3 compact
+     - 0
+     - +10.5 frozen, +7.1 ECO, +11.1 grade, +7.1 and +11.0 second ECOs, +10.9 compact
+     - 0
+     - 0 (routing passed)
+     - sign-off's counts as in runs 027, 029, 030 and 033
