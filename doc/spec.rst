@@ -571,6 +571,17 @@ The layout of run 033 on this outline is signed off under ``signoff/sched_compac
 - Grid: the released grid is kept. The drop map's worst points are the register files' supply pins, 0.77 points under the limit, so no cut or strap was added (design review C4).
 - Hold: repaired at the clock tree and at global route with the released margin of 15 ps, 1,148 buffers (the frozen layout: 1,427).
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.5 the compact block carries spare cells, so that a later change of function can be made in the metal and via layers alone while the base layers stay as released. The spares are a rule of the block, set before any change is known, and not sized for one.
+
+- Count: one module on each point of a grid of 17.28 by 8.64 um (320 sites by 32 rows) over the core, where the module fits in the rows without touching a macro, its halo, a pin channel or a tap. Of the 100 points, 18 fall on the macros, so 82 modules with 1,066 cells are placed, 2.1% of the 50,664 cells of the synthesis.
+- Mix: the cell types of the block's control logic, all RVT as most of that logic is. Each module holds two scan flip-flops (SDFHx1) and a tie cell (TIELOx1) in one row, and in the row above two INVx1, one each of BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI21x1 and XNOR2x1, an AO22x1 (a 2:1 mux with one of the inverters, since the library has no mux cell) and an HB1xp67 delay cell for hold repair. The 82 modules give 164 flip-flops and 820 gates.
+- Area: 1.735 um2 a module, 142.3 um2 in all, or 1.1% of the 12,733 um2 placeable area. The uniform density that placement sees rises by the same 1.1 points.
+- Connection: every gate input and both flip-flops' D are tied to the module's tie cell, and gate outputs stay open. The flip-flops are clocked by the register tree from the first build, their SE is on ``scan_en`` and they are stitched into the 16 chains like every other register, so chain lengths do not change when a spare is used and a used spare keeps its scan link. The gates and the tie cells are dont_touch through every repair; the flip-flops are not, because a dont_touch sink stops the tree builder.
+- Placement: the modules are placed fixed at the first global placement, before the scan stitch, and never move. A change is mapped onto the free spares nearest to the cells it joins, and a spare more than 50 um (Manhattan) from that point is not taken. About 30 modules lie within 50 um of a point in the middle of the core, and 6 at the fewest, near the north-east corner of the standard-cell area under the macro row.
+
 Sign-off
 --------
 
