@@ -26,6 +26,8 @@ include tools/speed.mk
 include eco2/eco2.mk
 include tools/eco2.mk
 include compact/compact.mk
+include meco/meco.mk
+include tools/meco_bench.mk
 
 # FUNCTION
 # Testbench runs, coverage and mutants on the RTL, as sign-off runs them.
