@@ -17,8 +17,8 @@ compact-src: $(COMPACT_OUT)/design.json
 
 COMPACT_FLOW_VARS = FLOW_OUT=$(COMPACT_OUT)/flow RTL_DIR=$(ECO2_SRC)/rtl FLOW_CONFIG=flow/config_compact.mk \
 	FLOW_SCRIPTS="flow/config.mk flow/config_compact.mk flow/parasitics.tcl flow/outline.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl" \
-	PLACE_SCRIPTS="flow/pins_compact.tcl flow/scan_stitch.tcl flow/report_place.tcl build/flow/place.def" \
-	CTS_SCRIPTS="flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_repair_compact.tcl" \
+	PLACE_SCRIPTS="flow/pins_compact.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report_place.tcl build/flow/place.def" \
+	CTS_SCRIPTS="flow/clock_spares.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_repair_compact.tcl" \
 	FLOW_CHAINS=$(COMPACT_CHAINS) CHECK_FLOW_CONFIG="flow/config.mk flow/config_compact.mk" \
 	FINAL_IMAGE=runs/sched_compact.png
 COMPACT_FLOW = $(MAKE) --no-print-directory $(COMPACT_FLOW_VARS)

@@ -30,7 +30,9 @@ proc compact_free_branch {inst} {
 set leaves {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
-  set leaf [compact_driver [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} continue
+  set leaf [compact_driver $clock_net]
   if {$leaf eq "" || [dict exists $leaves [$leaf getName]]} continue
   if {![regexp {^BUF} [[$leaf getMaster] getName]] || ![compact_free_branch $leaf]} continue
   set above [compact_driver [[$leaf findITerm A] getNet]]
@@ -38,6 +40,31 @@ foreach inst [$block getInsts] {
   lassign [$leaf getLocation] x y
   dict set leaves [$leaf getName] [list $x $y [[$above findITerm A] getNet]]
 }
+
+# SPARE FLIP-FLOPS
+# Each goes on the leaf net of the register tree whose buffer stands nearest.
+set spares 0
+if {[info exists ::spare_clock_pins]} {
+  foreach name $::spare_clock_pins {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] spare_x spare_y
+    set best ""
+    set best_distance 1e12
+    dict for {leaf_name leaf} $leaves {
+      lassign $leaf x y
+      set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $leaf_name
+      }
+    }
+    if {$best eq ""} { utl::error FLW 942 "No register tree leaf found for $name." }
+    [$inst findITerm CLK] connect [[[$block findInst $best] findITerm Y] getNet]
+    incr spares
+  }
+  set ::spare_clock_pins {}
+}
+utl::report "Clock repair: $spares spare flip-flops hung on the nearest leaf net"
 
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set index 0

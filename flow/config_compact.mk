@@ -14,7 +14,11 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_compact.tcl
 export FROZEN_PIN_DEF = $(PROJECT_DIR)/build/flow/place.def
 # Above the uniform density of the cells after scan over the free core area.
 export PLACE_DENSITY = 0.70
+# Spare modules go in on a fixed grid, ahead of the scan stitch that the hook then runs.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
 
 # CLOCK TREE
+# Spare flip-flops join the register tree once it is built.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_spares.tcl
 # The register files' clock buffers hang one level higher in the register tree.
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair_compact.tcl
