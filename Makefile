@@ -28,6 +28,7 @@ include tools/eco2.mk
 include compact/compact.mk
 include meco/meco.mk
 include tools/meco_bench.mk
+include tools/meco.mk
 
 # FUNCTION
 # Testbench runs, coverage and mutants on the RTL, as sign-off runs them.

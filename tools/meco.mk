@@ -1,0 +1,119 @@
+# The metal-only ECO on the routed spare-cell database of the compact block: synthesis
+# of the patched RTL for equivalence and again with the spare types alone (gatesyn), the
+# mapping onto spares, the edits (laypnr, flow/meco.tcl), the routing of the touched nets
+# alone in a scratch session (laypnr, flow/meco_route.tcl), the splice into the patched
+# DEF and the flow's finishing steps. The start layout is never rebuilt here.
+MECO_RTL = $$(ls $(MECO_SRC)/rtl/sched_pkg.sv; ls $(MECO_SRC)/rtl/*.sv | grep -v /sched_pkg.sv | sort)
+MECO_BASE_RTL = $$(ls $(ECO2_SRC)/rtl/sched_pkg.sv; ls $(ECO2_SRC)/rtl/*.sv | grep -v /sched_pkg.sv | sort)
+MECO_FINAL = $(MECO_OUT)/final
+MECO_ORFS_WORK = $(abspath $(MECO_OUT))/orfs
+MECO_ORFS_RESULTS = $(MECO_ORFS_WORK)/results/asap7/sched/base
+MECO_START = $(COMPACT_OUT)/flow/final
+
+# The change assigns the next state of u_tables.timing.tras, bits 147 to 140 of the
+# flattened threshold record.
+MECO_TAKE = ^u_tables\.timing\[14[0-7]\]
+MECO_REACH = 50
+MECO_SPARE_SCRIPT ?= tools/synth_spares.tcl
+
+# SYNTHESIS OF THE PATCHED RTL
+# Once as every level is synthesized, for the equivalence check, and once with the spare
+# modules' cell types alone, for the cone that the spares carry. The unpatched RTL is
+# synthesized with the spare types too, to show which registers the change reaches.
+$(MECO_OUT)/stamps/synth: $(MECO_OUT)/design.json tools/synth.tcl $(MECO_SPARE_SCRIPT) constraints/sched_func.sdc FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(MECO_RTL) $(MECO_BASE_RTL) tools/synth.tcl $(MECO_SPARE_SCRIPT) constraints/sched_func.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(MECO_OUT)/synth/sched.v: $(MECO_OUT)/stamps/synth
+	rm -rf $(MECO_OUT)/synth $(MECO_OUT)/spare_synth $(MECO_OUT)/base_synth
+	mkdir -p $(MECO_OUT)/synth $(MECO_OUT)/spare_synth $(MECO_OUT)/base_synth
+	gatesyn tools/synth.tcl $(MECO_OUT)/synth constraints/sched_func.sdc $(MECO_RTL) \
+		> $(MECO_OUT)/synth/synth.log 2>&1 || { tail -30 $(MECO_OUT)/synth/synth.log; exit 1; }
+	gatesyn $(MECO_SPARE_SCRIPT) $(MECO_OUT)/spare_synth constraints/sched_func.sdc $(MECO_RTL) \
+		> $(MECO_OUT)/spare_synth/synth.log 2>&1 || { tail -30 $(MECO_OUT)/spare_synth/synth.log; exit 1; }
+	gatesyn $(MECO_SPARE_SCRIPT) $(MECO_OUT)/base_synth constraints/sched_func.sdc $(MECO_BASE_RTL) \
+		> $(MECO_OUT)/base_synth/synth.log 2>&1 || { tail -30 $(MECO_OUT)/base_synth/synth.log; exit 1; }
+
+meco-synth: $(MECO_OUT)/synth/sched.v
+
+# MAPPING ONTO SPARES
+$(MECO_OUT)/stamps/map: $(MECO_OUT)/synth/sched.v $(MECO_START)/sched.def scripts/spare_map.py scripts/eco_patch.py FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^) $(MECO_OUT)/spare_synth/sched.v $(MECO_OUT)/base_synth/sched.v; echo 'take $(MECO_TAKE) reach $(MECO_REACH)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(MECO_OUT)/map/edits.tcl: $(MECO_OUT)/stamps/map
+	rm -rf $(MECO_OUT)/map && mkdir -p $(MECO_OUT)/map
+	python3 scripts/spare_map.py --routed $(MECO_START)/sched.v --def $(MECO_START)/sched.def \
+		--patched $(MECO_OUT)/spare_synth/sched.v --base $(MECO_OUT)/base_synth/sched.v --liberty $(SS_LIBERTY) \
+		--take '$(MECO_TAKE)' --reach $(MECO_REACH) --tcl $@ --log $(MECO_OUT)/map/spares.log
+	sed -n '1,/^farthest/p' $(MECO_OUT)/map/spares.log
+
+meco-map: $(MECO_OUT)/map/edits.tcl
+
+# EDITS
+$(MECO_OUT)/stamps/edit: $(MECO_OUT)/stamps/map $(MECO_OUT)/map/edits.tcl flow/meco.tcl scripts/net_layers.py FORCE
+	$(stamp)
+
+$(MECO_OUT)/edit/patched.def: $(MECO_OUT)/stamps/edit
+	rm -rf $(MECO_OUT)/edit && mkdir -p $(MECO_OUT)/edit
+	MECO_START=$(abspath $(MECO_START))/sched.odb MECO_EDITS=$(abspath $(MECO_OUT))/map/edits.tcl MECO_OUT=$(abspath $(MECO_OUT))/edit \
+		$(PNR_EXE) -exit flow/meco.tcl > $(MECO_OUT)/edit/edit.log 2>&1 || { tail -30 $(MECO_OUT)/edit/edit.log; exit 1; }
+	grep "^meco:" $(MECO_OUT)/edit/edit.log
+	python3 scripts/net_layers.py $(MECO_START)/sched.def $(MECO_OUT)/edit/touched_nets.txt --top M5 \
+		> $(MECO_OUT)/edit/old_layers.txt || { tail -3 $(MECO_OUT)/edit/old_layers.txt; exit 1; }
+	tail -1 $(MECO_OUT)/edit/old_layers.txt
+
+meco-edit: $(MECO_OUT)/edit/patched.def
+
+# ROUTING OF THE TOUCHED NETS
+# Every other routed net is held as a special net with its shapes in a scratch layout,
+# the touched nets are routed on M2 to M5 there (laypnr, flow/meco_route.tcl), and their
+# wiring is spliced into the patched DEF.
+MECO_TECH_LEF = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+
+$(MECO_OUT)/stamps/route: $(MECO_OUT)/stamps/edit flow/meco_route.tcl flow/meco_load.tcl scripts/meco_splice.py FORCE
+	$(stamp)
+
+$(MECO_OUT)/route/sched.odb: $(MECO_OUT)/stamps/route $(MECO_OUT)/edit/patched.def
+	rm -rf $(MECO_OUT)/route && mkdir -p $(MECO_OUT)/route
+	python3 scripts/meco_splice.py special --lef $(MECO_TECH_LEF) --patched $(MECO_OUT)/edit/patched.def \
+		--nets $(MECO_OUT)/edit/touched_nets.txt --out $(MECO_OUT)/route/scratch.def --rules $(MECO_OUT)/route/rules.txt
+	MECO_DEF=$(abspath $(MECO_OUT))/route/scratch.def MECO_NETS=$(abspath $(MECO_OUT))/edit/touched_nets.txt \
+		MECO_RULES=$(abspath $(MECO_OUT))/route/rules.txt MECO_OUT=$(abspath $(MECO_OUT))/route \
+		MECO_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(KIT_DIR) \
+		$(PNR_EXE) -exit flow/meco_route.tcl > $(MECO_OUT)/route/route.log 2>&1 || { grep "^meco:" $(MECO_OUT)/route/route.log | tail -30; exit 1; }
+	grep -E "^meco: [0-9]|^meco: route|violations" $(MECO_OUT)/route/route.log
+	python3 scripts/meco_splice.py splice --lef $(MECO_TECH_LEF) --patched $(MECO_OUT)/edit/patched.def \
+		--routed $(MECO_OUT)/route/meco_routed.def --nets $(MECO_OUT)/edit/touched_nets.txt --out $(MECO_OUT)/route/sched.def \
+		> $(MECO_OUT)/route/splice.log 2>&1 || { tail -30 $(MECO_OUT)/route/splice.log; exit 1; }
+	tail -1 $(MECO_OUT)/route/splice.log
+	MECO_DEF=$(MECO_OUT)/route/sched.def MECO_ODB=$(MECO_OUT)/route/sched.odb PLATFORM_DIR=$(KIT_DIR) \
+		$(PNR_EXE) -exit flow/meco_load.tcl > $(MECO_OUT)/route/load.log 2>&1 || { tail -20 $(MECO_OUT)/route/load.log; exit 1; }
+
+meco-route: $(MECO_OUT)/route/sched.odb
+
+# FINISHING
+# The flow's finishing steps in a work folder of the level's own, then the SPEF of each
+# corner.
+$(MECO_FINAL)/sched.def: $(MECO_OUT)/route/sched.odb $(MECO_OUT)/synth/sched.v flow/spef.tcl
+	rm -rf $(MECO_ORFS_WORK) && mkdir -p $(MECO_ORFS_RESULTS)
+	cp $(MECO_OUT)/route/sched.odb $(MECO_ORFS_RESULTS)/5_route.odb
+	cp $(MECO_START)/sched.sdc $(MECO_ORFS_RESULTS)/5_route.sdc
+	cp $(MECO_OUT)/synth/sched.v $(MECO_ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/sched_func.sdc $(MECO_ORFS_RESULTS)/1_2_yosys.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config_compact.mk) WORK_HOME=$(MECO_ORFS_WORK) \
+		OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) do-finish do-gds
+	rm -rf $(MECO_FINAL) && mkdir -p $(MECO_FINAL)
+	cp $(MECO_ORFS_RESULTS)/6_final.gds $(MECO_FINAL)/sched.gds
+	cp $(MECO_ORFS_RESULTS)/6_final.v $(MECO_FINAL)/sched.v
+	cp $(MECO_ORFS_RESULTS)/6_final.sdc $(MECO_FINAL)/sched.sdc
+	cp $(MECO_ORFS_RESULTS)/6_final.odb $(MECO_FINAL)/sched.odb
+	SPEF_ODB=$(MECO_ORFS_RESULTS)/6_final.odb SPEF_DIR=$(abspath $(MECO_FINAL)) PLATFORM_DIR=$(KIT_DIR) \
+		$(PNR_EXE) -exit flow/spef.tcl > $(MECO_FINAL)/spef.log 2>&1 || { tail -20 $(MECO_FINAL)/spef.log; exit 1; }
+	cp $(MECO_ORFS_RESULTS)/6_final.def $@
+
+meco: $(MECO_FINAL)/sched.def
+
+.PHONY: meco-synth meco-map meco-edit meco-route meco
