@@ -1,0 +1,105 @@
+include = "signoff/sched_compact.limits.toml"
+design = "build/meco/design.json"
+
+# The second ECO's patched copy of the sources with the tRAS hold on top.
+[vars]
+src = "build/meco/src"
+
+[files]
+synth = "build/meco/synth/sched.v"
+def = "build/meco/final/sched.def"
+gds = "build/meco/final/sched.gds"
+
+# START LAYOUT
+# The routed spare-cell layout. Only the router's layers up to M5 may change: every cell
+# stays where it was, spare cells are reconnected but not added or moved, and the clock
+# tree, pins and outline are those of the start.
+[frozen]
+start = "build/compact/flow/final/sched.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sched_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sched_shift.sdc"]
+
+# PORT BUDGETS NOT GIVEN BY THE LIMITS
+[[timing.port]]
+name = ["req_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["pm_ack", "pm_idle"]
+modes = ["func"]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["req_*", "dfi*", "ntc*", "pm_*", "scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# DIRECTED BENCHES
+# The table-write bench with a held write that must wait for the notices of the reads
+# ahead, the bench of held writes behind a lone read or write, and the bench of PREs
+# after a swap against the tRAS of their ACT's table, all strict.
+[[extra_bench]]
+top = "sched_mode_write_tb"
+files = ["tests/bench/sched_mode_write_tb.sv", "$src/rtl/sim/fakeregfile_32x46.v", "$src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
+plusargs = ["+lead=1 +strict", "+lead=0 +strict"]
+
+[[extra_bench]]
+top = "sched_held_write_tb"
+files = ["tests/bench/sched_held_write_tb.sv", "$src/rtl/sim/fakeregfile_32x46.v", "$src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
+plusargs = ["+strict"]
+
+[[extra_bench]]
+top = "sched_tras_hold_tb"
+files = ["tests/bench/sched_tras_hold_tb.sv", "$src/rtl/sim/fakeregfile_32x46.v", "$src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
+plusargs = ["+strict"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["build/meco/src/rtl/sim/fakeregfile_32x46.v"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "reset from outside the block, asynchronous to clk, synchronized as data by reset_sync"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["dfi*_cmd[25]", "dfi*_cmd[26]", "dfi*_cmd[27]", "dfi*_cmd[28]", "dfi*_cmd[29]", "dfi*_cmd[30]", "dfi*_cmd[31]", "dfi*_cmd[32]", "dfi*_cmd[33]", "dfi*_cmd[34]", "dfi*_cmd[35]", "dfi*_cmd[36]", "dfi*_cmd[37]", "dfi*_cmd[38]", "dfi*_cmd[39]"]
+reason = "DFI command bits 39 to 25 are zero in every command by the interface's encoding, kept on the port for the PHY's 40-bit command"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[32]", "req_data[33]", "req_data[34]", "req_data[35]", "req_data[36]", "req_data[37]", "req_data[38]", "req_data[39]", "req_data[40]", "req_data[41]", "req_data[42]", "req_data[43]", "req_data[44]", "req_data[45]", "req_data[46]", "req_data[47]", "req_data[48]", "req_data[49]", "req_data[50]", "req_data[51]", "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]", "req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]", "req_data[64]", "req_data[65]", "req_data[66]", "req_data[67]", "req_data[68]", "req_data[69]", "req_data[70]", "req_data[71]", "req_data[72]", "req_data[73]", "req_data[74]", "req_data[75]", "req_data[76]", "req_data[77]", "req_data[78]", "req_data[79]"]
+reason = "request bits 79 to 40 are ignored and bits 39 to 32 select the device above this block, by the interface's packet format"
