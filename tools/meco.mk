@@ -117,3 +117,21 @@ $(MECO_FINAL)/sched.def: $(MECO_OUT)/route/sched.odb $(MECO_OUT)/synth/sched.v f
 meco: $(MECO_FINAL)/sched.def
 
 .PHONY: meco-synth meco-map meco-edit meco-route meco
+
+# OWN CHECKS ON THE METAL-ONLY ECO LAYOUT
+# Those of the compact block, on the ECO's final layout, netlist and RTL. The spare
+# flip-flops were in the chains from the start, so the chain lengths are the start's.
+$(eval $(call eco2_checks,MECO,$(MECO_OUT),$(MECO_SRC),constraints/sched_func.sdc,flow/config.mk flow/config_compact.mk,$(COMPACT_CHAINS)))
+
+MECO_OWN_CHECKS = clock_report check_floorplan scan_shift xprop slvt_share views_sdc_check
+
+# make meco-check-NAME runs one of them.
+meco-check-clock_report meco-check-check_floorplan: meco-check-%: $(MECO_OUT)/checks/%
+meco-check-scan_shift meco-check-xprop meco-check-slvt_share: meco-check-%: $(MECO_FINAL)/sched.def
+	$(MAKE) --no-print-directory $* $(MECO_CHECK_VARS)
+meco-check-views_sdc_check: $(MECO_OUT)/checks/views
+	$(MAKE) --no-print-directory -o $(MECO_FINAL)/sched.def views_sdc_check $(MECO_CHECK_VARS)
+meco-views: $(MECO_OUT)/checks/views
+
+.PHONY: $(addprefix meco-check-,$(MECO_OWN_CHECKS)) meco-views \
+	$(MECO_OUT)/checks/clock_report $(MECO_OUT)/checks/check_floorplan $(MECO_OUT)/checks/views
