@@ -63,5 +63,15 @@ step compact_place make compact-place
 step compact_floorplan make compact-check-floorplan
 step compact_floorplan_bad make compact-check-floorplan-bad
 
+# Metal-only ECO: the new RTL with the locked bench and its patch, the second ECO's strict
+# benches and the tRAS hold bench with +strict, the hold bench's refusal of release 1.4's
+# RTL, the form bench of the registered hold and its bad case, and the patched model
+step meco_function signoff_step build/ci/meco_function_verdict.log make meco-function
+step meco_strict make meco-strict
+step meco_strict_bad make meco-strict-bad
+step meco_form make meco-form
+step meco_form_bad make meco-form-bad
+step meco_model_test make meco-model-test
+
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
