@@ -69,9 +69,15 @@ ECO_CHECK_VARS = CHECKS_OUT=build/eco/checks SCAN_NETLIST=build/eco/final/sched.
 
 SIGNOFF_ECO2_CONFIG := signoff/sched_eco2.toml
 SIGNOFF_1000_ECO2_CONFIG := signoff/sched_1000_eco2.toml
+SIGNOFF_MECO_CONFIG := signoff/sched_compact_meco.toml
+# The metal-only ECO's own checks beside the compact block's: the tRAS hold bench and its
+# refusal of release 1.4's RTL, the form bench and its bad case, the mask compare and its
+# bad case, and the compact floorplan's 2:1 bad case on the same outline.
+MECO_LEVEL_CHECKS = meco-strict meco-strict-bad meco-form meco-form-bad meco-model-test meco-masks meco-masks-bad \
+	compact-check-floorplan-bad
 ECO2_LEVEL_CHECKS = eco2-patch-bad eco2-strict eco2-strict-bad
 
-signoff: final views s1000-final s1000-views eco2 s1000-eco2 eco2-views s1000-eco2-views compact-final compact-views
+signoff: final views s1000-final s1000-views eco2 s1000-eco2 eco2-views s1000-eco2-views compact-final compact-views meco meco-views
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sched -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/sched.log; \
@@ -111,6 +117,12 @@ signoff: final views s1000-final s1000-views eco2 s1000-eco2 eco2-views s1000-ec
 		$(MAKE) --no-print-directory compact-$$check > build/signoff/compact_$$check.log 2>&1 \
 			&& echo "PASS  compact $$check" || { echo "FAIL  compact $$check"; status=1; }; \
 	done; \
+	signoff run $(SIGNOFF_MECO_CONFIG) --out build/signoff/sched_compact_meco -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/sched_compact_meco.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for check in $(addprefix meco-check-,$(MECO_OWN_CHECKS)) $(MECO_LEVEL_CHECKS); do \
+		$(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 \
+			&& echo "PASS  $$check" || { echo "FAIL  $$check"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory layout_digest || status=1; \
 	exit $$status
 
@@ -118,13 +130,14 @@ signoff: final views s1000-final s1000-views eco2 s1000-eco2 eco2-views s1000-ec
 # SHA-256 of each design's DEF, and of its GDS with the write times zeroed. The frozen
 # and ECO layouts must equal release 1.1's, the grade's release 1.2's and the second
 # ECO's release 1.3's, since nothing that came later changes what their builds read. The
-# compact block's are printed.
+# compact block's and the metal-only ECO's are printed: release 1.4's compact layout is
+# superseded by the spare-cell layout of release 1.5.
 RELEASE_DIGESTS = runs/release-1.1.sha256
 RELEASED = runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256
 LAYOUTS = build/flow/final/sched.def build/flow/final/sched.gds build/eco/final/sched.def build/eco/final/sched.gds \
 	$(S1000_OUT)/flow/final/sched.def $(S1000_OUT)/flow/final/sched.gds \
 	$(ECO2_OUT)/final/sched.def $(ECO2_OUT)/final/sched.gds $(S1000_ECO2_OUT)/final/sched.def $(S1000_ECO2_OUT)/final/sched.gds \
-	$(COMPACT_FINAL)/sched.def $(COMPACT_FINAL)/sched.gds
+	$(COMPACT_FINAL)/sched.def $(COMPACT_FINAL)/sched.gds $(MECO_OUT)/final/sched.def $(MECO_OUT)/final/sched.gds
 DIGEST_BAD = build/checks/layout_digest_bad
 
 .PHONY: layout_digest layout_digest_bad

@@ -20,7 +20,7 @@ COMPACT_FLOW_VARS = FLOW_OUT=$(COMPACT_OUT)/flow RTL_DIR=$(ECO2_SRC)/rtl FLOW_CO
 	PLACE_SCRIPTS="flow/pins_compact.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report_place.tcl build/flow/place.def" \
 	CTS_SCRIPTS="flow/clock_spares.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_repair_compact.tcl" \
 	FLOW_CHAINS=$(COMPACT_CHAINS) CHECK_FLOW_CONFIG="flow/config.mk flow/config_compact.mk" \
-	FINAL_IMAGE=runs/sched_compact.png
+	FINAL_IMAGE=runs/sched_compact.png IMAGE_MARK='spare_*'
 COMPACT_FLOW = $(MAKE) --no-print-directory $(COMPACT_FLOW_VARS)
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-final
