@@ -364,3 +364,73 @@ This case was found by the project's clock report on the first routed layout.
      - minor
      - In the compact block only, each register file's clock buffer hangs one level higher in the register tree (``flow/clock_repair_compact.tcl``), which puts the register files at 176.5 to 203.3 ps, inside the registers' spread. The other levels keep their hook, so their layouts are unchanged.
      - ``make compact-clock_report``: 70.7 ps of skew at SS (run 033)
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+A review of the spare-cell and metal-only ECO plan, by reading, checked it against the requirements, the released design's interface, RTL, bench and flow hooks and the sign-off command's notes, for faults in operation, at limits and mode changes, and against the budgets. Its rows are numbered M1 to M5 within this section. The specification's sections on spare cells and on the metal-only ECO carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The locked bench's policy checker judges a PRE ready from the active table's tRAS and the tWR hold only, and is muted for 3 cycles after ``pm_ack`` falls. After a re-time from PAM3 low power (tRAS 32) with misses queued, issue resumes about 17 cycles after the swap, so for about 12 cycles the checker would take a held PRE as ready and fail with "no command while ... was ready". The plan's worked case was also loose: the fence resumes 19 cycles after it samples ``pm_req``, so release 1.4 breaks the rule only when ``pm_req`` comes within a few cycles of the ACT.
+     - serious
+     - ``meco/bench.patch`` teaches the checker the rule (a PRE floor per bank from the table of its ACT, readiness as the RTL's hold gives it), as the ECO's patch did for tWTR_L. The worked cases give exact cycles, with ``pm_req`` one cycle after the ACT, and a configured tRAS of 64 widens the window.
+     - The level's ``bench`` group: the locked bench with the patch on the new RTL (run 037); ``make meco-strict`` passes on the new RTL and ``make meco-strict-bad`` fails release 1.4's RTL on 7 early PREs (run 037); the interface's worked cases
+   * - M2
+     - A hold placed in the picker's ``pre_ok_channel`` changes the next state of ``ready_urgent``, ``ready_other`` and ``ready_hold``, 160 registers in all, whose fan-in cones are about 8,000 cells of types outside any spare mix: no spare set can carry that patch.
+     - serious
+     - The change enters through the next state of the registered tRAS threshold in ``u_tables`` (``timing.tras``). The cone is synthesized with the spare types only and its need stated.
+     - The mapping log of run 037: 8 registers changed, 25 added, 182 gates and 19 buffers on 226 spares, the farthest 34.3 um; ``equivalence`` of the level's sign-off against the patched RTL's synthesis (run 037)
+   * - M3
+     - The plan set dont_touch on whole spare modules and placed them after global placement. A dont_touch spare flip-flop stops the clock tree builder, and the scan stitch runs in the global placement hook, so the spare flip-flops would fall outside the chains and the floorplan check would fail.
+     - serious
+     - Spare flip-flops carry no dont_touch and are inserted in the placement hook before the stitch (``flow/spares.tcl``); they leave the clock net until the tree is built and are hung on the nearest leaf after it. Only the gates and tie cells are dont_touch. The chain lengths of the checks follow (688 to 689).
+     - The floorplan and scan check and scan shift on the spare-cell layout and on the ECO layout (runs 036 and 037)
+   * - M4
+     - M6 to M9 can't be kept by rerouting only the touched nets in the routed database: the router moves neighbours and the clock trunk whatever their wire type, and lowering the top layer on a routed database stops at old guides.
+     - serious
+     - Route by the method of the sign-off command's notes from the start: untouched nets special in a scratch session from the DEF, only the changed nets routed up to M5, their wiring spliced in. The per-layer GDS compare has a pass figure, and fillers are never removed or refilled.
+     - ``frozen`` (base_layers, layers) of the level's sign-off; ``make meco-masks``: 9 layers differ, M1 to M5 and V1 to V4, within the pass figure; ``make meco-masks-bad`` refuses a copy with one cell moved (run 037)
+   * - M5
+     - A second swap overwrote the first swap's hold: PAM3 low power with tRAS configured to 64, an ACT in T, a drain to PAM3 normal and an immediate re-time to NRZ normal reload the latch with 28, so the PRE would be allowed about T+55 against T+64.
+     - serious
+     - The rule follows the table of the ACT; at each swap the hold loads the larger of what it holds and the old table's tRAS, for the held value and for the count.
+     - Case 5 of ``make meco-strict``: PRE at T+64 on the new RTL, T+42 on release 1.4's (run 037); the form bench's 798 back-to-back swaps (run 037)
+
+Found during the spare-cell layout and the ECO
+----------------------------------------------
+
+These cases were found by the ECO's mapping and the flow's timing reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M6
+     - Under the first spare rule (82 modules of 13 cells on a 17.28 by 8.64 um grid) the cone could not be mapped within 50 um, and mapped within 80 um it missed setup by 1,068 ps at SS: with one AO22x1 per module a byte-wide select spans eight modules, so each gate of a 14 to 20 deep chain drives a wire across a module pitch. A grid twice as dense still missed by 380 to 442 ps.
+     - serious
+     - The rule is revised in general terms (Specification, Spare cells): 36 modules of 55 cells on a 17.28 by 17.28 um grid, four flip-flops and fifty gates each in the shares of the block's own logic, so that a chain stays inside a module. The compact block was laid out again with it before its base layers were released.
+     - Run 035 (the trials); the spare-cell layout's sign-off (run 036); the ECO closes with setup +150 ps at the finish corner and the level's ``slack`` (run 037)
+   * - M7
+     - Synthesis sees no wires, so its cone let x1 gates drive up to 11 pins spread over several modules, and the first layout on the revised rule had 44 slew violations against the library's 320 ps.
+     - serious
+     - The mapping puts spare buffers on every net that drives more than four pins of the cone, the pins on the longest chains kept on the net, and weights the refinement towards those chains.
+     - Run 035: 19 buffers, no slew, capacitance or fan-out violation; the level's ``electrical`` items (run 037)
+   * - M8
+     - The threshold register's outputs are wired on M6 and above, so a cone that reads them would need M6 and its vias, and the direct form of the hold reads the active table's select, which arrives late, in its compare for the count.
+     - minor
+     - The hold takes its held value from the threshold's next state at the swap and its count from registers in the cycle after (Specification, The change); the timing tables unit is shown equal to the direct form by the form bench.
+     - ``make meco-form`` and ``make meco-form-bad`` (run 037)

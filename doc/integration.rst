@@ -367,3 +367,68 @@ What the top changes
      - 43.4
 
 All sinks include the 212 clock gate copies and the 40 clock pins of the register-file macros besides the 10,876 registers. The latest sink at every corner is a register of a queue in channel 1, and the earliest a clock gate copy in a queue of channel 2.
+
+Spare cells and the metal-only ECO (release 1.5)
+------------------------------------------------
+
+Release 1.5 lays the compact block out again with spare cells (``sched_compact``, Specification, Spare cells) before its base layers are released, and makes the next change of function on that database in the metal and via layers up to M5 alone (``sched_compact_meco``, Specification, Metal-only ECO). Release 1.4's compact layout is superseded before its base layers were used; it stays reproducible from commit 5bf7ac7.
+
+Which database has the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - tRAS after a swap
+     - Masks against release 1.5's ``sched_compact``
+   * - ``sched_eco2``, ``sched_1000_eco2`` (release 1.3)
+     - the new table's (old rule)
+     - another layout
+   * - ``sched_compact`` (release 1.5, with spares)
+     - the new table's (old rule)
+     - the base
+   * - ``sched_compact_meco`` (release 1.5)
+     - at least the tRAS of the table of each bank's last ACT, and at least the active table's (Interface, tRAS across a swap)
+     - M1 to M5 and V1 to V4 only
+
+What changes at the pins after a swap, in ``sched_compact_meco`` only:
+
+- A PRE to a row opened before a swap to a shorter tRAS waits that row's own tRAS: in the interface's case 1, T+28 against T+26; with PAM3 low power configured to tRAS 64, T+64 against T+42 after a drain and a re-time.
+- For as long as the old tRAS after the swap, a row opened in the hold also waits the held value, up to the hold's end: up to 31 cycles more in the interface's case 4. ACT, RD, WR, notices, ``pm_ack`` and ``pm_idle`` keep their cycles, and traffic without swaps is unchanged, so the column fill (96%) and the idle latency (5 cycles) stay.
+
+The spare cells in the hand-off:
+
+- ``sched_compact`` holds 36 spare modules (1,980 cells: 144 scan flip-flops, 36 tie cells and 1,800 gates) placed fixed on a 17.28 um grid. Their gates are tied to their module's tie cell and their outputs are open; they draw leakage only. They are cells of the netlist and the GDS like every other cell.
+- The spare flip-flops are in the 16 scan chains: chains of 688 to 689 flops (688,689,689,689,688,689,689,689,688,689,689,689,688,688,688,689, chain 0 first), 11,018 flops in all, so test patterns are new for release 1.5's compact block. A used spare keeps its scan link, so ``sched_compact_meco`` has the same chains and lengths.
+- Outline, pins, pin order, supply straps and the clock tree are release 1.4's rules, so the top's slot, routes and grid for the compact block do not change. The clock insertion moves (below), since the tree is new.
+- ``make compact-views`` and ``make meco-views`` write the hand-off views of the two databases into ``build/compact/flow/views`` and ``build/meco/views``, by the same rule as for ``sched``, one Liberty corner per session.
+
+.. list-table:: Clock insertion of the spare-cell layout (project's clock report, run 036)
+   :header-rows: 1
+
+   * - Corner
+     - Registers, min (ps)
+     - Registers, max (ps)
+     - All sinks, min (ps)
+     - All sinks, max (ps)
+     - Skew (ps)
+   * - SS
+     - 191.1
+     - 237.6
+     - 161.8
+     - 237.6
+     - 75.8
+   * - TT
+     - 150.6
+     - 184.6
+     - 128.5
+     - 184.6
+     - 56.1
+   * - FF
+     - 129.8
+     - 157.0
+     - 111.6
+     - 157.0
+     - 45.4
+
+The ECO leaves the tree as it is; its clock report reads the same figures within 0.3 ps (run 037). All sinks are 11,020 registers (144 of them spares), 220 clock gate copies and the 40 register-file clock pins.

@@ -455,6 +455,7 @@ The power manager raises ``pm_req`` with ``pm_mode`` stable and holds both until
 Reads issued before a swap keep the due cycle that they were issued with, so their notices are unchanged.
 After a re-time, each RD or WR is held until its data starts after the last burst issued before the swap has ended, and a RD also until the re-time's write-to-read turnaround has passed after the end of the last write burst issued before the swap (see Write-to-read turnaround across a re-time).
 After any swap, each PRE is held until the last write burst issued before the swap has ended plus the larger of the old and the new tWR.
+In ``sched_compact_meco`` (release 1.5) a PRE to a bank is also at least the tRAS of the table in force when that bank's last ACT issued, and at least the active table's tRAS (see tRAS across a swap).
 All other timers compare the cycles since their command against the new table.
 
 After a refresh hold every bank is closed, so each bank's next command is an ACT, no earlier than tRP after its PRE.
@@ -488,6 +489,59 @@ the hold above for the last write issued before the swap, and WL + BL + tWTR_L (
 Only RDs are held by the revision. WR, ACT and PRE keep the rules above, and notices keep their due cycles.
 
 ``pm_idle`` is 1 only while no packet is in the skid buffer, decoder or queues and no burst is in flight. It is 0 from the second cycle after a request is accepted until that request's burst has ended, and it rises within 4 cycles once these conditions hold (within 10 cycles when a held configuration write has just left the decoder).
+
+tRAS across a swap
+~~~~~~~~~~~~~~~~~~
+
+Up to release 1.4 and in ``sched_compact``, ``sched_eco2`` and ``sched_1000_eco2``, tRAS after a swap is the new table's, so a row opened under PAM3 (tRAS 28, or 32 in low power) can be closed after a re-time to NRZ at NRZ's 24. From release 1.5, ``sched_compact_meco`` keeps the rule:
+
+- A PRE to a bank is at least the tRAS of the table in force when that bank's last ACT issued, and at least the active table's tRAS.
+
+The block keeps it with one held value for all banks. At each swap it holds the larger of the old table's tRAS and what an earlier hold still holds, for as many cycles as the larger of that tRAS and what is left of the earlier hold. While the hold runs, every bank's PRE waits the larger of the held value and the active table's tRAS after its ACT. So a bank opened during the hold also waits the longer value, until the hold ends: its PRE comes no earlier than the later of ACT + the active tRAS and the earlier of ACT + the held value and the end of the hold. A swap to a longer tRAS (NRZ to PAM3) costs nothing, since the new table's tRAS is then the larger.
+
+Worked cases, from the directed tRAS hold bench (run 037). T is the cycle of the ACT on the DFI port; each RD follows it as soon as the fence lets issue resume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sequence
+     - PRE, release 1.4
+     - PRE, release 1.5
+   * - 1
+     - reset tables (PAM3 normal, tRAS 28), ACT at T, ``pm_req`` for a re-time to NRZ normal (tRAS 24) at T+1, ``pm_ack`` T+17, issue from T+22
+     - T+26
+     - T+28
+   * - 2
+     - the same from NRZ normal to PAM3 normal
+     - T+28
+     - T+28
+   * - 3
+     - PAM3 low power (tRAS 32), ACTs in cycles T on four channels, a drain to PAM3 normal (tRAS 28) from T+1 to T+4
+     - T+28 to T+30
+     - T+32
+   * - 4
+     - PAM3 low power configured with tRAS 64, ACT at T, a drain to PAM3 normal at T+1, ``pm_ack`` T+18
+     - T+28
+     - T+64
+   * - 4, opened in the hold
+     - the same, another bank opened at T+23 (hold to T+82)
+     - ACT+28
+     - ACT+59
+   * - 5
+     - PAM3 low power with tRAS 64, ACT at T, a drain to PAM3 normal (``pm_ack`` T+18), then a re-time to NRZ normal (``pm_req`` T+21, ``pm_ack`` T+37), issue from T+42
+     - T+42
+     - T+64
+   * - 5, opened in the hold
+     - the same, banks on two channels opened at T+42 (hold to T+83)
+     - ACT+24
+     - ACT+41
+   * - 6
+     - a refresh hold (no swap) in NRZ normal
+     - ACT+24
+     - ACT+24
+
+Case 3's bank opened in the hold (ACT+28 against a hold to ACT+28) waits nothing more. The cost is at PREs only: ACT, RD, WR and notices keep their cycles, and a bank's next ACT after a later PRE follows by tRP and tRC as before.
 
 Ordering
 --------

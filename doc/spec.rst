@@ -574,13 +574,90 @@ The layout of run 033 on this outline is signed off under ``signoff/sched_compac
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.5 the compact block carries spare cells, so that a later change of function can be made in the metal and via layers alone while the base layers stay as released. The spares are a rule of the block, set before any change is known, and not sized for one.
+From release 1.5 the compact block carries spare cells, so that a later change of function can be made in the metal and via layers alone while the base layers stay as released. The spares are a rule of the block, set before any change is known, and not sized for one. The rule below is the second: the first (modules of 13 cells, below) was set first, and revised when the first change's cone, mapped onto it, missed setup (run 035).
 
-- Count: one module on each point of a grid of 17.28 by 8.64 um (320 sites by 32 rows) over the core, where the module fits in the rows without touching a macro, its halo, a pin channel or a tap. Of the 100 points, 18 fall on the macros, so 82 modules with 1,066 cells are placed, 2.1% of the 50,664 cells of the synthesis.
-- Mix: the cell types of the block's control logic, all RVT as most of that logic is. Each module holds two scan flip-flops (SDFHx1) and a tie cell (TIELOx1) in one row, and in the row above two INVx1, one each of BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI21x1 and XNOR2x1, an AO22x1 (a 2:1 mux with one of the inverters, since the library has no mux cell) and an HB1xp67 delay cell for hold repair. The 82 modules give 164 flip-flops and 820 gates.
-- Area: 1.735 um2 a module, 142.3 um2 in all, or 1.1% of the 12,733 um2 placeable area. The uniform density that placement sees rises by the same 1.1 points.
-- Connection: every gate input and both flip-flops' D are tied to the module's tie cell, and gate outputs stay open. The flip-flops are clocked by the register tree from the first build, their SE is on ``scan_en`` and they are stitched into the 16 chains like every other register, so chain lengths do not change when a spare is used and a used spare keeps its scan link. The gates and the tie cells are dont_touch through every repair; the flip-flops are not, because a dont_touch sink stops the tree builder.
-- Placement: the modules are placed fixed at the first global placement, before the scan stitch, and never move. A change is mapped onto the free spares nearest to the cells it joins, and a spare more than 50 um (Manhattan) from that point is not taken. About 30 modules lie within 50 um of a point in the middle of the core, and 6 at the fewest, near the north-east corner of the standard-cell area under the macro row.
+- Count: one module on each point of a grid of 17.28 by 17.28 um (320 sites by 64 rows) over the core, where the module fits in the rows without touching a macro, its halo, a pin channel or a tap. Of the 50 points, 14 fall on the macros, so 36 modules with 1,980 cells are placed, 3.9% of the 50,664 cells of the synthesis.
+- Mix: the cell types of the block's control logic, all RVT as most of that logic is, in about the shares in which the block's own synthesis with these types uses them. Each module holds four scan flip-flops (SDFHx1) and a tie cell (TIELOx1) in one row, and fifty gates in the three rows above: 13 INVx1, 9 AO22x1 (a 2:1 mux with an inverter, since the library has no mux cell), 9 NOR2x1, 6 NAND2x1, 5 OAI21x1, 3 AOI22x1, 2 XNOR2x1, 2 BUFx2 and an HB1xp67 delay cell for hold repair. The 36 modules give 144 flip-flops and 1,800 gates.
+- Area: 6.138 um2 a module (four rows of 6.05 um at most), 221.0 um2 in all, or 1.7% of the 12,733 um2 placeable area. The uniform density that placement sees rises by the same 1.7 points.
+- Connection: every gate input and every flip-flop's D are tied to the module's tie cell, and gate outputs stay open. The flip-flops are clocked by the register tree from the first build, their SE is on ``scan_en`` and they are stitched into the 16 chains like every other register, so chain lengths do not change when a spare is used and a used spare keeps its scan link. The gates and the tie cells are dont_touch through every repair; the flip-flops are not, because a dont_touch sink stops the tree builder.
+- Placement: the modules are placed fixed at the first global placement, before the scan stitch, and never move. A change is mapped onto the free spares nearest to the cells it joins, and a spare more than 50 um (Manhattan) from that point is not taken. 16 modules (800 gates, 64 flip-flops) lie within 50 um of the middle of the core, and 4 at the fewest, at the south-west corner of the standard-cell area.
+
+The spare-cell layout (run 036) passes the compact block's whole sign-off: setup +169.6 ps at SS, hold +10.1 ps at FF, clock skew 75.8 ps at SS, drop 2.23%, tightest spot 89% at global route, 16 chains of 688 to 689 flops with the 144 spare flip-flops in them, and the frozen layout's pin order unchanged. Release 1.4's compact layout (run 033) is superseded before its base layers were used.
+
+First rule and its revision. The first rule placed 82 modules of 13 cells on a 17.28 by 8.64 um grid (two flip-flops, a tie cell and ten gates: two INVx1 and one each of BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI21x1, XNOR2x1, AO22x1 and HB1xp67; 1,066 cells, 2.1%). The first change needs 25 flip-flops and about 180 gates, of them 35 AO22x1 and 51 INVx1 (run 035). With one AO22x1 in each module, an 8-bit select alone spans eight modules, so the cone spread over some 60 modules, a spare more than 50 um from its cells was needed, and each gate of a chain of 14 to 20 drove a wire across a module pitch: setup missed by 1,068 ps at SS. A grid twice as dense of the same modules (2,210 cells) still missed by 380 to 442 ps. The path reports show the time lost in wires between modules, not in gate drive: stronger cells of the same count gained little. So the revised rule keeps the cell types and the tie-off, and makes the modules large and their mix that of the block's logic, so that a chain of gates stays inside one module and the nearest spare of every type is within a few microns. Under it the same cone closes with setup +150 ps (run 035). The area doubles (1.1% to 1.7% of the placeable area) and the layout of the compact block was laid out again with it before its base layers were released (run 036).
+
+Metal-only ECO: tRAS held across a swap
+---------------------------------------
+
+The interface keeps the longer of the old and the new value across a swap for tWR and tWTR_L, but up to release 1.4 tRAS after a swap is the new table's. From release 1.5 a PRE to a bank is at least the tRAS of the table in force when that bank's last ACT issued, and at least the active table's tRAS (Interface, tRAS across a swap). The change is made on the routed spare-cell database of the compact block in the metal and via layers up to M5 alone, as the level ``sched_compact_meco`` (``signoff/sched_compact_meco.toml``, which includes the compact block's locked limits unchanged). ``sched_compact``, ``sched_eco2`` and ``sched_1000_eco2`` keep the old rule.
+
+The change
+~~~~~~~~~~
+
+It enters through the next state of the registered tRAS threshold ``timing.tras`` in ``u_tables``, which every bank compares with the cycles since its ACT. The picker and the banks are unchanged, so the cone is small (design review M2).
+
+.. list-table:: Registers of the hold (``meco/rtl.patch``)
+   :header-rows: 1
+
+   * - Register
+     - Next state
+   * - ``timing.tras`` (8 bits)
+     - the larger of the active table's tRAS and the held value while the hold runs, else the active tRAS
+   * - ``held_tras`` (8 bits, new)
+     - at a swap, the threshold's next state, that is the larger of the old table's tRAS and what an earlier hold still holds
+   * - ``hold_count`` (8 bits, new)
+     - in the cycle after a swap, the larger of what it holds and the old table's tRAS, then one less each cycle down to 0; it stands still in the swap's cycle
+   * - ``swapped`` (new)
+     - the swap, one cycle late
+   * - ``active_param[P_TRAS]`` (8 bits)
+     - the active table's tRAS, one cycle late: the register was in the RTL before the change but its tRAS byte was unread, so synthesis had removed it; the hold reads it as the old table's tRAS in the cycle after a swap
+
+The hold runs while ``hold_count`` is not 0 or in the cycle after a swap. The count takes over the swap's value one cycle late, from registers alone, so that its compare and decrements start at a register and not behind the active table's select; it stands still in the swap's cycle, so it ends in the cycle in which a count loaded at the swap would end. The form bench (``make meco-form``) drives the timing tables unit at random for 200,000 cycles, with swaps back to back and up to 300 cycles apart, resets and configuration writes to every table's tRAS, and compares the threshold with a reference of the rule's direct form (the count loaded at the swap) in every cycle: equal on the new RTL, different on release 1.4's (run 037). A second swap in a hold takes the larger value and the longer count (design review M5).
+
+The reference model gets the same rule through ``meco/model.patch`` (a PRE floor per bank from the table of its ACT, and the block's single held value for PRE readiness), and the locked bench's policy checker through ``meco/bench.patch``, as the ECO's patch did for tWTR_L (design review M1). ``make`` applies the three patches to a copy of the second ECO's 800 MHz sources (``build/meco/src``), after the ECO's and the second ECO's patches.
+
+The directed tRAS hold bench (``tests/bench/sched_tras_hold_tb.sv``, ``make meco-strict``) checks the rule at the DFI pins on every PRE with ``+strict``: the two worked cases of the interface (reset tables with ``pm_req`` just after the ACT; PAM3 low power configured with tRAS 64, a drain, then a re-time), both re-time directions, a drain, a refresh hold, rows opened before and during the hold, on channels 0 to 3. It passes on the new RTL (90 PREs, 7 of them after a swap to a shorter tRAS, none early) and fails on release 1.4's RTL with 7 early PREs, while it passes there without ``+strict`` (``make meco-strict-bad``, run 037).
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized twice: once as every level is, for sign-off's equivalence, and once with the spare modules' cell types alone, beside the unpatched RTL synthesized the same way, so that registers whose next state the change leaves alone are told apart from those it reaches. ``scripts/spare_map.py`` then takes the cone of the changed registers' next states from the spare-type netlist, reuses every net of the routed database that computes the same function (found by simulation signatures; a net wired above M5 is not tapped, a copy below it or its complement serves), and maps the rest onto free spares:
+
+- 8 registers change (``timing.tras``) and 25 are added; the cone needs 182 gates and, where a net of the cone drives more than four pins, 19 spare buffers (the plan expected about 17 flip-flops and 60 gates: the count's compare and its two decrements, and the byte-wide selects, take the rest).
+- Flip-flops go nearest to the changed registers and gates in the order of the cone, each onto the nearest free spare of its type; swaps between spares of one type then shorten the wire, weighted towards the cone's longest chains, and no spare is taken more than 50 um from the middle of the cells that it connects to. A type with no free spare within 50 um stops the mapping.
+- Result (run 037): 226 of the 1,940 free spares in 11 modules, the farthest 34.3 um and the mean 9.2 um from its cells, 3,519 um of estimated wire. ``build/meco/map/spares.log`` lists every spare used with its distance.
+
+The edits (``flow/meco.tcl``) connect the spares, move each changed register's D to the cone and leave the old cone's gates placed; no cell is added, removed or moved, and fillers stay.
+
+Routing in metal only
+~~~~~~~~~~~~~~~~~~~~~
+
+By the method of the sign-off command's notes (design review M4): a scratch layout is read from the patched DEF, every net not touched by the edits is made special with its shapes, and only the touched nets are routed, on M2 to M5 (``flow/meco_route.tcl``); their wiring is then spliced into the patched DEF (``scripts/meco_splice.py``) and the flow's finishing steps write the GDS and the SPEF. The clock tree, the pins and every net above M5 stay as they are.
+
+Results
+~~~~~~~
+
+``sched_compact_meco`` passes its whole sign-off (run 037, 29 checks). Its ``frozen`` check against the spare-cell layout finds 0 changes in the base layers, pins, pin order, outline and clock tree and in M6 to M9 with V5 to V9; no cell is added, removed, resized or moved, and 249 nets are rerouted. Equivalence of the final netlist with the patched RTL's synthesis passes.
+
+.. list-table:: Metal-only ECO (run 037)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - spares used
+     - 226 of 1,940 free (25 flip-flops, 182 gates and 19 buffers), in 11 of the 36 modules
+   * - farthest spare, mean distance
+     - 34.3 um, 9.2 um from the middle of the cells each connects to
+   * - nets rerouted
+     - 249 (48 of the start, 201 new), 0 routing violations
+   * - masks that change
+     - M1, V1, M2, V2, M3, V3, M4, V4, M5 (per-layer GDS compare, pass figure "metal and via layers up to M5")
+   * - setup at SS, hold at FF
+     - +170.1 ps, +10.1 ps (the spare-cell layout: +169.6 ps, +10.1 ps)
+   * - clock insertion and skew at SS
+     - 237.6 ps, 75.7 ps
+   * - drop, column fill, idle latency
+     - 2.23%, 96%, 5 cycles
 
 Sign-off
 --------

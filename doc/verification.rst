@@ -139,6 +139,20 @@ Compact block
 
 ``sched_compact`` is built from the second ECO's 800 MHz sources (``build/eco2/src``), so ``signoff/sched_compact.toml`` runs the same locked bench and the same two strict directed benches as ``signoff/sched_eco2.toml``, with coverage and mutants, on its own whole sign-off. The gate-level simulation, equivalence and RTL checks of that sign-off run on the compact block's own netlist. The project's own checks of ``sched`` run on its final layout with its chain lengths (``make compact-own-checks``): clock report, floorplan and scan check, scan shift through all 16 chains, the four-state reset run, the SLVT share and the stand-alone SDC check. The floorplan check's bad case for this block is a copy of its floorplan with the die 2.7 um taller, which the check must refuse for its ratio (``make compact-check-floorplan-bad``). CI places the block and runs its floorplan check and that bad case.
 
+Metal-only ECO
+--------------
+
+``sched_compact_meco`` runs on the metal-only ECO's sources (``build/meco/src``: the second ECO's 800 MHz sources with ``meco/rtl.patch``, ``meco/model.patch`` and ``meco/bench.patch``). Its whole sign-off (``signoff/sched_compact_meco.toml``) runs the locked bench with the patched policy checker, the second ECO's two strict directed benches and the tRAS hold bench with ``+strict``, with coverage and mutants on the new RTL; its gate-level simulation and equivalence run on the ECO's own netlist against the patched RTL's synthesis.
+
+- The patched policy checker holds every PRE to a floor per bank, the tRAS of the table in force at that bank's ACT and the active table's tRAS, and takes a PRE as ready only once the RTL's single held value allows it, as the ECO's patch did for tWTR_L.
+- The tRAS hold bench (``tests/bench/sched_tras_hold_tb.sv``) drives the block at its pins and checks at the DFI ports every PRE against the tRAS of its ACT's table; with ``+strict`` an early PRE fails it. Its six cases are those of the interface's worked cases (Interface, tRAS across a swap) on channels 0 to 3, and with ``+strict`` it checks the exact cycle of each PRE to a row opened before the swap, and that each PRE to a row opened during the hold comes no later than the hold's end. ``make meco-strict`` passes on the new RTL; ``make meco-strict-bad`` runs it on release 1.4's RTL, where it must fail with ``+strict`` on early PREs and pass without it, so that only the rule can fail it there.
+- The form bench (``tests/bench/sched_tras_form_tb.sv``, ``make meco-form``) drives the timing tables unit alone at random for 200,000 cycles and compares the threshold with the rule's direct form in every cycle. It drives ``swap`` directly, so it reaches back-to-back swaps, which the fence never makes (its swaps are at least 16 cycles apart), and configuration writes to the active table during a hold, which no pin-level bench makes. ``make meco-form-bad`` runs it on release 1.4's unit, which must differ.
+- The reference model's tests (``make meco-model-test``) include the checker's and the model's cases of the rule: a re-time, two swaps, an ACT between swaps, NRZ to PAM3, a bank opened in the hold and a second swap in the hold.
+- The project's own checks run on the ECO's final layout (``make meco-check-NAME``), with the mask compare and its bad case (``make meco-masks``, ``make meco-masks-bad``).
+- CI runs the level's function (``make meco-function``: the locked bench with the patch and the three strict benches), the tRAS hold bench and its bad case, the form bench and its bad case, and the model's tests.
+
+Not checked: the directed bench opens rows during a hold on at most two channels at once and under the reset and the two configured tables only; a PRE to a row opened in the hold is bounded from above by the hold's end, not checked for its exact cycle; and the form bench's reference reads the unit's own table select (``active_next``), so a fault in that select is left to the pin-level benches.
+
 Sustained workload
 ------------------
 

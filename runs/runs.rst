@@ -302,3 +302,43 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - sign-off's counts as in runs 027, 029, 030 and 033
+   * - 035 first ECO cone on the first spare rule (82 modules of 13 cells), reach 80 um
+     - GDS of the ECO (flow's finishing report)
+     - -1,068.4
+     - -14,360
+     - not read
+     - 0
+     - 0
+     - not read
+   * - 035 the same modules on a grid twice as dense (2,210 cells)
+     - GDS of the ECO (flow's finishing report)
+     - -441.6 (-380.1 with a fan-out limit in synthesis)
+     - -5,808
+     - not read
+     - 0
+     - 0
+     - not read
+   * - 035 revised rule (36 modules of 55 cells), weighted refinement and fan-out buffers
+     - GDS of the ECO (flow's finishing report), no slew violation
+     - +150.2 (the base layout's worst path)
+     - 0
+     - 0 violations
+     - 0
+     - 0
+     - not read
+   * - 036 spare-cell layout of ``sched_compact`` (revised rule), whole sign-off with ``--record``
+     - sign-off (see the run's record)
+     - +169.6
+     - 0
+     - +10.1
+     - 0
+     - 0 (routing passed)
+     - 8,864 (sign-off's count)
+   * - 037 ``sched_compact_meco``, metal-only ECO on run 036's layout, whole sign-off with ``--record``
+     - sign-off PASS, 29 checks; 249 nets rerouted, 0 cells added or moved
+     - +170.1
+     - 0
+     - +10.1
+     - 0
+     - 0 (routing passed)
+     - 8,864 (sign-off's count)

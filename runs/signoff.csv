@@ -46,19 +46,34 @@ sched_1000_eco2,timed_endpoints,46290
 sched_1000_eco2,wire_length_um,373628
 sched_compact,bench_column_fill_pct,96
 sched_compact,bench_idle_latency_cycles,5
-sched_compact,cell_area_um2,8631.35
+sched_compact,cell_area_um2,8864.03
 sched_compact,core_area_um2,16606.6
 sched_compact,die_area_um2,17353.8
 sched_compact,excepted_endpoints,2
 sched_compact,exceptions,5
-sched_compact,hold_slack_ns,0.010854
+sched_compact,hold_slack_ns,0.010125
 sched_compact,max_delays_ns,1.25
 sched_compact,period_ns,1.25
-sched_compact,power_mw,134.041
-sched_compact,setup_slack_ns,0.157312
+sched_compact,power_mw,133.878
+sched_compact,setup_slack_ns,0.169645
 sched_compact,synth_cells,50664
-sched_compact,timed_endpoints,46186
-sched_compact,wire_length_um,333319
+sched_compact,timed_endpoints,46490
+sched_compact,wire_length_um,341345
+sched_compact_meco,bench_column_fill_pct,96
+sched_compact_meco,bench_idle_latency_cycles,5
+sched_compact_meco,cell_area_um2,8864.03
+sched_compact_meco,core_area_um2,16606.6
+sched_compact_meco,die_area_um2,17353.8
+sched_compact_meco,excepted_endpoints,2
+sched_compact_meco,exceptions,5
+sched_compact_meco,hold_slack_ns,0.010125
+sched_compact_meco,max_delays_ns,1.25
+sched_compact_meco,period_ns,1.25
+sched_compact_meco,power_mw,133.884
+sched_compact_meco,setup_slack_ns,0.170113
+sched_compact_meco,synth_cells,50746
+sched_compact_meco,timed_endpoints,46534
+sched_compact_meco,wire_length_um,345159
 sched_eco,bench_column_fill_pct,96
 sched_eco,bench_idle_latency_cycles,5
 sched_eco,cell_area_um2,8677.78
