@@ -342,3 +342,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 8,864 (sign-off's count)
+   * - 038 release 1.5 from a clean checkout of commit 081bae3
+     - seven layouts rebuilt, seven whole sign-offs and release runs (PASS)
+     - +119.1 frozen, +119.8 ECO, +44.9 grade, +111.7 and +42.6 second ECOs, +169.6 compact, +170.1 metal-only ECO
+     - 0
+     - +10.5 frozen, +7.1 ECO, +11.1 grade, +7.1 and +11.0 second ECOs, +10.1 compact, +10.1 metal-only ECO
+     - 0
+     - 0 (routing passed)
+     - sign-off's counts as in runs 027, 029, 030, 036 and 037
