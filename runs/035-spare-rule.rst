@@ -58,7 +58,7 @@ On the first rule the worst path runs from a spare flip-flop of ``hold_count`` t
 
 An earlier form of the change, with the count loaded at the swap from the active table's select, was mapped on the first rule before this record with stronger cells of the same count (INVx2, BUFx4, NAND2x1p5, NOR2x1p5, XNOR2x2, AO22x2): setup moved from -629 ps to -605 ps. That build is not kept; it is why the revision changes the modules' size and mix, not the cells' drive.
 
-The synthesis of the spare types crashed (BASE-005, an index out of bounds) whenever its clock was tightened by a period, a tighter SDC or a trade-off, so the cone could not be built for a shorter clock; this is listed as a weakness of the method.
+The synthesis of the spare types stopped with an internal error (an index out of bounds; ``tools/README.rst`` gives its message) whenever its clock was tightened by a period, a tighter SDC or a trade-off, so the cone could not be built for a shorter clock; this is listed as a weakness of the method.
 
 Decision
 --------

@@ -9,7 +9,8 @@ From the flow's logs::
     Scan stitch: 16 chains of 688 689 689 689 688 689 689 689 688 689 689 689 688 688 688 689 flops
     Clock trunk: 144 spare flip-flops taken off until the tree is built
     Clock repair: 144 spare flip-flops hung on the nearest leaf net
-    [INFO GRT-9011] Tightest area (110.6, 78.7) (112.9, 80.9) um: 89% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+The global router's report puts the tightest area at (110.6, 78.7) to (112.9, 80.9) um, 89% of what detailed routing can fill, with none of the die above 100%.
 
 Sign-off::
 
