@@ -23,8 +23,10 @@ No notice is sent for reads issued before a reset, so the data path must discard
 Mode changes
 ------------
 
-The power manager raises ``pm_req`` with ``pm_mode`` stable and waits for ``pm_ack``. While ``pm_ack`` is 1 the block issues nothing, and the power manager switches the device and the PHY to the new state. It then lowers ``pm_req``, and issue resumes two cycles later against the new table.
+The power manager raises ``pm_req`` with ``pm_mode`` stable and waits for ``pm_ack``. While ``pm_ack`` is 1 the block issues nothing, and the power manager switches the device and the PHY to the new state. It then lowers ``pm_req``, and issue resumes four cycles later against the new table.
 Configuration writes to the active table are held by the block until it is idle, so they are best written during initialization or to the inactive tables ahead of a change.
+
+From release 1.6, ``sched_eco2``, ``sched_1000_eco2``, ``sched_compact`` and ``sched_compact_meco`` follow the bursts of each channel across swaps. Each burst stays in flight until its end under the table it was issued with, and the holds after every swap, a drain included, count from the last bursts that each channel issued before it (Interface, Mode changes and refresh hold). A write to the table that a swap left is then held only while bursts from before that swap are in flight. ``sched``, ``sched_eco`` and ``sched_1000`` keep their released behaviour, which the same section describes.
 
 Refresh
 -------
@@ -46,7 +48,7 @@ Writes issue out of request order. Each WR on the DFI port carries the request's
 Scan
 ----
 
-The 16 scan chains are stitched by location, 4 per channel slice. Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, and a chain with an odd number of flip-flops inverts its data. Every register is in a chain except the two of the reset synchronizer. While ``scan_en`` is 1 the DFI, notice, ``req_ready`` and ``pm_ack`` outputs are quiet. The block must be reset after shifting before it takes traffic.
+The 16 scan chains are stitched by location, 4 per channel slice. Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, and a chain with an odd number of flip-flops inverts its data. Every register is in a chain except the two of the reset synchronizer. While ``scan_en`` is 1 the DFI, notice, ``req_ready`` and ``pm_ack`` outputs are quiet. The block must be reset after shifting before it takes traffic, and ``rst_n`` must be lowered at least two cycles before ``scan_en`` falls, or the outputs carry the shifted state until the reset acts (Interface, Scan).
 
 The ECO adds 8 registers to chains 0, 1, 8 and 12, so the frozen design and the ECO need their own test patterns.
 

@@ -55,7 +55,7 @@ Ports
    * - ``pm_mode``
      - in
      - 2
-     - Requested state, ``{NRZ, low power}``. Held stable while ``pm_req`` is 1.
+     - Requested state, ``{NRZ, low power}``. Held stable while ``pm_req`` is 1. It has no effect while ``pm_req`` is 0, except in cycle E+2 of a release and in the cycle in which ``pm_req`` is first sampled 0 after a mode change or refresh hold.
    * - ``pm_ack``
      - out
      - 1
@@ -74,7 +74,7 @@ Ports
      - Scan chain ends. The chains are stitched after synthesis, so ``scan_out`` is 0 in the RTL.
 
 A transfer on the request port takes place in every cycle in which ``req_valid`` and ``req_ready`` are both 1.
-The NoC must hold ``req_data`` stable while ``req_valid`` is 1 and ``req_ready`` is 0.
+The NoC must hold ``req_data`` stable while ``req_valid`` is 1 and ``req_ready`` is 0. ``req_valid`` may fall before a transfer.
 
 Reset
 -----
@@ -95,6 +95,7 @@ At the release:
 
 - The active table is the one that ``pm_mode`` selects in cycle E+2.
 - The DRAM is not reset with the block, so every bank is taken as open with an unknown row, and every timer starts as if every command had been issued to every bank in cycle E+2. The first command to each bank is therefore a PRE, issued no earlier than tRAS later.
+- No burst is in flight at the release.
 - ``req_ready`` is 1 in cycle E+2, and a request offered in that cycle is accepted.
 - If ``pm_req`` is 1 at release, the request is served (see Mode changes), because the fence acts on the level of ``pm_req``.
 
@@ -291,7 +292,9 @@ Every burst occupies the channel's data bus for BL = 4 cycles.
 The reset tables keep every burst apart on the data bus. A configured table must satisfy tRTW > RL + BL - WL for the same, and tRAS at least tRCD, or two urgent misses on one bank can take it from each other for ever. Each L value (tRRD_L, tCCD_L, tWTR_L) must be at least its S value, as in every device: within a bank group the block waits for the larger of the two. The block checks none of these.
 
 A configuration write takes effect when it leaves the decoder, in port order with the requests around it.
-A write to the active table, to the table that a mode change in progress will make active, or to the table that the last swap left while bursts issued before that swap are in flight, is held in the decoder until every queue is empty, no burst is in flight and no mode change is in progress. Requests behind it wait, and the port stalls once the skid buffer is full.
+A write to the active table, or to the table that a mode change in progress will make active, is held in the decoder until every queue is empty, no burst is in flight (see Mode changes and refresh hold) and no mode change is in progress.
+A write to the table that the last swap left is held in the same way if it reaches the head of the decoder while bursts issued before that swap are still in flight on some channel, and it stays held until the same conditions are met. Once those bursts have ended, a write to that table takes effect when it leaves the decoder like any other configuration write.
+Requests behind a held write wait, and the port stalls once the skid buffer is full. The first command of a request right behind a held write is ready from the ninth cycle after the first cycle in which no burst is in flight.
 Seen at the pins, a write to the active table binds every command of every request accepted after the configuration packet, and no command of a request accepted before it.
 
 DFI command
@@ -340,7 +343,7 @@ Notices
 For every RD that appears on ``dfiC_cmd`` in cycle T, ``ntcC_valid`` is 1 in cycle T + RL, where RL is the value of the table in force in cycle T, and ``ntcC_data`` is ``{ID[11:0], bank[3:0]}`` of that read.
 Notices of one channel come in the order of their reads, at most one per cycle. ``ntcC_valid`` is 1 in no other cycle.
 
-A channel holds at most 32 reads whose notice is not yet sent. A read is not issued while that many are outstanding.
+A channel holds at most 32 reads whose notice is not yet sent. A read is not issued while that many are outstanding, and a RD held by this limit is ready from the fifth cycle after the notice that frees its slot.
 
 Scheduling
 ----------
@@ -353,20 +356,36 @@ Each bank group of each channel has one queue of 32 + WINDOW_DEPTH entries (WIND
 The skid buffer behind the port holds 2 more packets. While issue is stopped, exactly 34 + WINDOW_DEPTH requests to one bank group are accepted before ``req_ready`` stays 0.
 
 The picker of each channel chooses among the oldest WINDOW_DEPTH entries of each of the channel's four queues.
-An entry is ready when its next command meets every timing rule below. Among ready entries the picker takes, in this order: an urgent entry (one that has waited in its window for at least its QoS bound), a column command to an open row, then an ACT or PRE. Within a class the oldest entry wins. An entry is ready from the first cycle that its rules allow, so on a channel with nothing else to do a command issues at exactly the least distance of its rules.
+An entry is ready when its next command meets every timing rule below. Among ready entries the picker takes, in this order: an urgent entry (one that has waited in its window for at least its QoS bound, counted from its first cycle there, which is A + 3 when its queue is empty), a column command to an open row, then an ACT or PRE. Within a class the oldest entry wins. An entry is ready from the first cycle that its rules allow, so on a channel with nothing else to do a command issues at exactly the least distance of its rules.
 An entry is blocked while an older entry of its window has the same bank, row and column, and none of its commands (ACT, PRE or column command) is ready until that entry has issued.
-A PRE is not ready while any window entry that is not itself blocked hits the open row of that bank, unless the PRE is for an urgent entry (an urgent miss on that bank).
+A PRE is not ready while any window entry that is not itself blocked hits the open row of that bank, unless an urgent miss on that bank, blocked or not, waits in the window.
 An entry takes its QoS bound from the mode registers when it enters its window.
 
 The decoder gives each request an 8-bit sequence number per channel for the age compare. It holds the port while the request at its head targets a channel whose next sequence number is 127 or more ahead of that channel's oldest queued entry.
-Seen at the pins: among the requests of one channel that are accepted and whose column command has not yet appeared, the first and the last accepted are at most 128 requests of that channel apart (126 in the queues and two more in the skid buffer).
+Seen at the pins: among the requests of one channel that are accepted and whose column command has not yet appeared, the first and the last accepted are at most 128 requests of that channel apart (127 in the queues and two more in the skid buffer).
 
 Latency
 -------
 
 A request accepted in cycle A to an idle channel, whose first command meets its timing rules at once, has that command on its DFI port in cycle A + 5.
 The specification's limit is 6 cycles. The path is: skid buffer, decode and broadcast to the channel, window insert, registered readiness, and the picker into the DFI output register.
-The figure holds when no configuration packet is ahead of the request. A write to a timing table occupies the decoder for 3 cycles, so that the channels' copies of the table are updated before the next request is decoded.
+The figure holds when no table write is ahead of the request. A write to a timing table (0x00 to 0x3F) occupies the decoder for 3 cycles, so that the channels' copies of the table are updated before the next request is decoded. Other configuration and reserved packets add no cycle.
+
+The port's restart after a stall and the movement of entries through a queue take these cycles, counted from an event in cycle T.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event in cycle T
+     - What follows
+   * - A column command frees an entry of its queue
+     - The decoder can send a request into the entry from T + 1. If that queue was full and held the port, ``req_ready`` is 1 again in T + 2.
+   * - The column command of a channel's oldest entry, while the sequence span limit holds the port
+     - ``req_ready`` is 1 again in T + 3 if the span is then below the limit.
+   * - The first cycle in which no burst is in flight, with a held table write at the head of the decoder
+     - ``req_ready`` is 1 again in T + 3 (see Registers for the request behind the write).
+   * - A column command frees a window slot while its queue has entries in the SRAM
+     - The next entry enters the slot, and its first command is ready from T + 4.
 
 Timing rules
 ------------
@@ -406,7 +425,7 @@ Cycle numbers are those in which the commands appear on the DFI port of one chan
      - WL + BL + tWR
    * - ACT
      - ACT
-     - other bank, same bank group
+     - same bank group
      - tRRD_L
    * - ACT
      - ACT
@@ -426,12 +445,12 @@ Cycle numbers are those in which the commands appear on the DFI port of one chan
      - tCCD_L or tCCD_S
    * - RD
      - WR
-     - channel
-     - the larger of tRTW and tCCD
+     - same or other bank group
+     - the larger of tRTW and tCCD_L or tCCD_S
    * - WR
      - RD
      - same or other bank group
-     - WL + BL + tWTR_L or WL + BL + tWTR_S, and at least tCCD
+     - WL + BL + tWTR_L or WL + BL + tWTR_S, and at least tCCD_L or tCCD_S
 
 A RD or WR goes only to an open bank with the request's row. An ACT goes only to a closed bank. A PRE goes to a bank that is open or whose row is unknown after reset.
 Read data occupies cycles T + RL to T + RL + 3 and write data T + WL to T + WL + 3, and no two bursts of one channel overlap.
@@ -441,24 +460,35 @@ Mode changes and refresh hold
 
 The power manager raises ``pm_req`` with ``pm_mode`` stable and holds both until ``pm_ack`` rises. The fence acts on the level of ``pm_req`` while ``pm_ack`` is 0.
 
-1. Issue stops on every channel. No command appears on any DFI port from the fourth cycle after the one in which ``pm_req`` is first sampled 1, until ``pm_ack`` has fallen.
+1. Issue stops on every channel. No command other than a refresh hold's PREs appears on any DFI port from the fourth cycle after the one in which ``pm_req`` is first sampled 1, until ``pm_ack`` has fallen.
 2. What follows depends on ``pm_mode`` against the active state:
 
    - Same state: a refresh hold. The fence waits until no burst is in flight, then precharges every bank that is open or unknown (each PRE meets its timing rules) and marks every bank closed.
-   - Power state differs: a drain. The fence waits until no burst is in flight (the last read's notice sent, and the last write's data ended plus tWR).
+   - Power state differs: a drain. The fence waits until no burst is in flight.
    - Only the signaling differs: a re-time, with no drain. Bursts in flight go on.
 
 3. For a drain or re-time, the active table is swapped to the one that ``pm_mode`` selects.
-4. ``pm_ack`` rises. While it is 1 no command is issued, and the power manager switches the device and the PHY (or sends refresh, after a refresh hold).
-5. The power manager lowers ``pm_req``. ``pm_ack`` falls in the next cycle, and issue resumes from the cycle after that, against the new table.
+4. ``pm_ack`` rises (after a refresh hold, 2 to 6 cycles after the hold's last PRE). While it is 1 no command is issued, and the power manager switches the device and the PHY (or sends refresh, after a refresh hold).
+5. The power manager lowers ``pm_req``. ``pm_ack`` falls in the next cycle, and issue resumes from the fourth cycle after the one in which ``pm_req`` is first sampled 0, against the new table.
+
+A burst is in flight on its channel from its RD or WR until its end, which is counted with the RL, WL and tWR under which it was issued. A RD in cycle T ends in cycle T + RL + BL, once its notice has been sent and its data has ended. A WR ends in cycle T + WL + BL + tWR, the end of its data plus its own tWR. A later command under another table never shortens what an earlier one left. The drain, the refresh hold, ``pm_idle`` and the hold of a table write (see Registers) all wait on this.
 
 Reads issued before a swap keep the due cycle that they were issued with, so their notices are unchanged.
-After a re-time, each RD or WR is held until its data starts after the last burst issued before the swap has ended, and a RD also until the re-time's write-to-read turnaround has passed after the end of the last write burst issued before the swap (see Write-to-read turnaround across a re-time).
-After any swap, each PRE is held until the last write burst issued before the swap has ended plus the larger of the old and the new tWR.
+After a swap, each channel holds its commands against the last read burst and the last write burst that it issued before the swap, each with its end counted as above:
+
+- A RD or WR is held until its data starts after both bursts have ended.
+- A RD is also held until the larger tWTR_L of the swap's two tables has passed after the end of that write burst (see Write-to-read turnaround across a re-time).
+- A PRE is held until the end of that write burst plus the larger tWR of the two tables.
+
+Each of these holds releases one cycle after its bound. At a later swap, a hold that still runs stays in force when it ends later than the new one.
+Every rule of Timing rules also applies across a swap with the new table's values, so a RD after a swap also keeps the new table's WR-to-RD distance from a write issued before it.
 In ``sched_compact_meco`` (release 1.5) a PRE to a bank is also at least the tRAS of the table in force when that bank's last ACT issued, and at least the active table's tRAS (see tRAS across a swap).
-All other timers compare the cycles since their command against the new table.
+
+From release 1.6, ``sched_eco2``, ``sched_1000_eco2``, ``sched_compact`` and ``sched_compact_meco`` follow the bursts of each channel across swaps as above. ``sched``, ``sched_eco`` and ``sched_1000`` stay as released and differ in three points. Each new RD or WR restarts its channel's count of the burst in flight with the table in force. Each swap counts the end of the last write burst with the WL of the table that the swap leaves, and replaces the holds of an earlier swap. The table that the last swap left stays protected (see Registers) until no channel is busy or recovering.
 
 After a refresh hold every bank is closed, so each bank's next command is an ACT, no earlier than tRP after its PRE.
+
+``pm_idle`` is 1 only while no packet is in the skid buffer, decoder or queues and no burst is in flight. It is 0 from the second cycle after a request is accepted until that request's burst has ended, and it rises within 4 cycles once these conditions hold (within 10 cycles when a held configuration write has just left the decoder). A packet accepted in cycle A that makes no request holds ``pm_idle`` at 0 in cycle A + 2 only, unless it is a table write that the decoder holds.
 
 Write-to-read turnaround across a re-time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -470,25 +500,22 @@ The ECO revision of this block applies that rule, and the frozen design does not
    :header-rows: 1
 
    * - Design
-     - A RD after a re-time is held until, after the end of the last write burst issued before the swap, this many cycles have passed
+     - A RD after a swap is held until, after the end of the last write burst issued on its channel before the swap, this many cycles have passed
    * - Frozen design
      - tWTR_L of the old table
    * - ECO revision
      - the larger of tWTR_L of the old table and tWTR_L of the new table
 
-The end of that write burst is counted with the old table's WL, since the burst was issued under it (T + WL + BL for a WR in cycle T).
+The end of that write burst is counted with the WL that it was issued with (T + WL + BL for a WR in cycle T).
 The hold applies to a RD to any bank group, so it compares the L values only. Every table has each L value at least its S value, so the larger tWTR_L also covers both S values.
 
-The revision applies to every re-time, in both directions.
+The revision applies to every swap, and to a re-time in both directions.
 The erratum names only PAM3 to NRZ, but the NRZ-to-PAM3 switch is handled the same way, because it costs a few cycles at a rare event and the fence then needs no test of the direction.
-A drain is not affected, since it waits until no burst is in flight.
 
 Once a write issues after the swap, a RD must meet both rules, and the later one binds:
 the hold above for the last write issued before the swap, and WL + BL + tWTR_L (same bank group) or WL + BL + tWTR_S (other bank group) of the new table after the new write.
 
 Only RDs are held by the revision. WR, ACT and PRE keep the rules above, and notices keep their due cycles.
-
-``pm_idle`` is 1 only while no packet is in the skid buffer, decoder or queues and no burst is in flight. It is 0 from the second cycle after a request is accepted until that request's burst has ended, and it rises within 4 cycles once these conditions hold (within 10 cycles when a held configuration write has just left the decoder).
 
 tRAS across a swap
 ~~~~~~~~~~~~~~~~~~
@@ -497,7 +524,8 @@ Up to release 1.4 and in ``sched_compact``, ``sched_eco2`` and ``sched_1000_eco2
 
 - A PRE to a bank is at least the tRAS of the table in force when that bank's last ACT issued, and at least the active table's tRAS.
 
-The block keeps it with one held value for all banks. At each swap it holds the larger of the old table's tRAS and what an earlier hold still holds, for as many cycles as the larger of that tRAS and what is left of the earlier hold. While the hold runs, every bank's PRE waits the larger of the held value and the active table's tRAS after its ACT. So a bank opened during the hold also waits the longer value, until the hold ends: its PRE comes no earlier than the later of ACT + the active tRAS and the earlier of ACT + the held value and the end of the hold. A swap to a longer tRAS (NRZ to PAM3) costs nothing, since the new table's tRAS is then the larger.
+The rule spans swaps only. A write to the active table binds the PREs of later requests with its new tRAS.
+The block keeps it with one held value for all banks. At each swap it holds the larger of the old table's tRAS and what an earlier hold still holds, for the old tRAS after the swap. A swap in a running hold ends it one cycle after the earlier hold would have ended, or the old tRAS after the swap if that is later. While the hold runs, every bank's PRE waits the larger of the held value and the active table's tRAS after its ACT. So a bank opened during the hold also waits the longer value, until the hold ends: its PRE comes no earlier than the later of ACT + the active tRAS and the earlier of ACT + the held value and the end of the hold. A swap to a longer tRAS (NRZ to PAM3) costs nothing, since the new table's tRAS is then the larger.
 
 Worked cases, from the directed tRAS hold bench (run 037). T is the cycle of the ACT on the DFI port; each RD follows it as soon as the fence lets issue resume.
 
@@ -575,3 +603,4 @@ Scan
 
 While ``scan_en`` is 1, every ``dfiC_cmd`` is NOP and ``ntcC_valid``, ``req_ready``, ``pm_ack`` and ``pm_idle`` are 0, so shifting reaches neither the PHY nor the data path.
 After shifting, the block must be reset before functional traffic.
+The outputs are gated by ``scan_en`` and by the reset synchronizer's output, and the synchronizer is outside the chains, so ``rst_n`` can be lowered while shifting. Lower ``rst_n`` at least two cycles before ``scan_en`` falls. Otherwise the outputs carry the shifted state until the reset acts.

@@ -435,7 +435,7 @@ A RD or WR counts from the cycle in which the picker selects it. Its queue credi
 
 At the ports:
 
-- A request behind a held write issues later, by as much as the bursts ahead still need. In the held-write bench, counted from the RD or WR ahead, a write behind a lone read now leaves 21 cycles later (22 after the RD, 3 after the end of its data), and one behind a lone write in PAM3 normal 27 cycles later (28 after the WR, 2 after the end of its recovery).
+- A request behind a held write issues later, by as much as the bursts ahead still need. Its first command is ready from the ninth cycle after the first cycle in which no burst is in flight (Interface, Registers).
 - ``pm_idle`` rises later after a write, by the write's tWR (12 cycles in PAM3 normal), since it now waits for the recovery as well.
 - Nothing changes for traffic without table writes, so the column fill and the idle latency of 5 cycles stay.
 
