@@ -132,9 +132,6 @@ module sched_swap_bursts_tb;
 
   int group_rd [4][4];
   int group_wr [4][4];
-  int group_wr_wl [4][4];
-  int group_wr_wtr_l [4][4];
-  int group_wr_wtr_s [4][4];
   int act_history [4][4];  // last four ACTs of the channel
   int burst_start [4][8];
   int burst_next [4];
@@ -174,6 +171,7 @@ module sched_swap_bursts_tb;
   int change_ack = NONE;
   int change_drop = NONE;
   int change_end = NONE;
+  int resume_from = NONE;  // first cycle of issue after the last change
   bit pm_req_last = 1'b0;
   bit pm_ack_last = 1'b0;
   int config_accept = NONE;
@@ -286,9 +284,6 @@ module sched_swap_bursts_tb;
       for (int group = 0; group < 4; group++) begin
         group_rd[channel][group] = cycle;
         group_wr[channel][group] = cycle;
-        group_wr_wl[channel][group] = current(WL);
-        group_wr_wtr_l[channel][group] = current(TWTR_L);
-        group_wr_wtr_s[channel][group] = current(TWTR_S);
         act_history[channel][group] = cycle;
       end
       write_at[channel] = cycle;
@@ -323,18 +318,19 @@ module sched_swap_bursts_tb;
     end
   endtask
 
-  // Holds of a swap. The end of the last write is counted with its own WL. A re-time holds a
-  // RD the larger tWTR_L of the two tables after it, any swap holds a PRE the larger tWR, and
-  // a hold of an earlier swap that ends later stands.
+  // Holds of a swap. The end of the last write's data is counted with its own WL. A re-time
+  // holds a RD the larger tWTR_L of the two tables after it, any swap holds a PRE the larger
+  // tWR, each releasing one cycle after its bound, and a hold of an earlier swap that ends
+  // later stands.
   task automatic swap_holds(int old_mode, int new_mode, int kind);
     int write_end;
     for (int channel = 0; channel < 4; channel++) begin
       write_end = write_at[channel] + write_wl[channel] + BL;
       if (kind == RETIME)
         rd_hold[channel] = larger(rd_hold[channel], write_end + larger(table_value[old_mode][TWTR_L],
-                                                                       table_value[new_mode][TWTR_L]));
+                                                                       table_value[new_mode][TWTR_L]) + 1);
       pre_hold[channel] = larger(pre_hold[channel], write_end + larger(table_value[old_mode][TWR],
-                                                                       table_value[new_mode][TWR]));
+                                                                       table_value[new_mode][TWR]) + 1);
       swap_data[channel] = larger(swap_data[channel], burst_end[channel]);
     end
   endtask
@@ -366,7 +362,10 @@ module sched_swap_bursts_tb;
       end
     end
 
-    if (!pm_req && pm_req_last) change_drop = cycle;
+    if (!pm_req && pm_req_last) begin
+      change_drop = cycle;
+      resume_from = cycle + 4;
+    end
     if (!pm_ack && pm_ack_last) begin
       change_end = cycle;
       if (change_drop == NONE || cycle != change_drop + 1)
@@ -453,8 +452,7 @@ module sched_swap_bursts_tb;
     if (op == PRE && command[24:7] != '0) fail($sformatf("PRE on channel %0d with bits 24:7 set", channel));
 
     // Issue stop
-    // Issue resumes in the cycle after pm_ack falls.
-    if ((change_open && cycle >= change_start + 4) || (change_end != NONE && cycle == change_end))
+    if ((change_open && cycle >= change_start + 4) || (resume_from != NONE && cycle < resume_from))
       fail($sformatf("op %0d on channel %0d while issue is stopped", op, channel));
 
     owner = NONE;
@@ -497,9 +495,9 @@ module sched_swap_bursts_tb;
           fail($sformatf("PRE to channel %0d bank %0d, which is closed", channel, bank));
         check_distance(channel, bank, "ACT to PRE", last_act[channel][bank], current(TRAS));
         check_distance(channel, bank, "RD to PRE", last_rd[channel][bank], current(TRTP));
+        least = current(WL) + BL + current(TWR);
         if (swap_cycle != NONE && last_wr[channel][bank] < swap_cycle)
-          least = wr_wl[channel][bank] + BL + larger(wr_twr[channel][bank], current(TWR));
-        else least = current(WL) + BL + current(TWR);
+          least = larger(least, wr_wl[channel][bank] + BL + larger(wr_twr[channel][bank], current(TWR)));
         check_distance(channel, bank, "WR to PRE", last_wr[channel][bank], least);
         if (cycle < pre_hold[channel])
           fail($sformatf("PRE on channel %0d bank %0d, held after the swap until %0d", channel, bank,
@@ -520,14 +518,7 @@ module sched_swap_bursts_tb;
             check_distance(channel, other * 4, "RD to RD in bank group", group_rd[channel][other],
                            other == group ? current(TCCD_L) : current(TCCD_S));
 
-            // A write from before the swap is held to the lighter of its own and the new rule
-            // here, and to the hold of the swap below.
             least = current(WL) + BL + (other == group ? current(TWTR_L) : current(TWTR_S));
-            if (swap_cycle != NONE && group_wr[channel][other] < swap_cycle)
-              if (group_wr_wl[channel][other] + BL +
-                  (other == group ? group_wr_wtr_l[channel][other] : group_wr_wtr_s[channel][other]) < least)
-                least = group_wr_wl[channel][other] + BL +
-                        (other == group ? group_wr_wtr_l[channel][other] : group_wr_wtr_s[channel][other]);
             least = larger(least, other == group ? current(TCCD_L) : current(TCCD_S));
             check_distance(channel, other * 4, "WR to RD in bank group", group_wr[channel][other], least);
           end else begin
@@ -557,9 +548,6 @@ module sched_swap_bursts_tb;
           wr_wl[channel][bank] = current(WL);
           wr_twr[channel][bank] = current(TWR);
           group_wr[channel][group] = cycle;
-          group_wr_wl[channel][group] = current(WL);
-          group_wr_wtr_l[channel][group] = current(TWTR_L);
-          group_wr_wtr_s[channel][group] = current(TWTR_S);
           write_at[channel] = cycle;
           write_wl[channel] = current(WL);
           check_burst(channel, cycle + current(WL), "WR");
@@ -922,12 +910,13 @@ module sched_swap_bursts_tb;
                      request_accept[hit], miss_read ? request_accept[miss] : NONE));
 
     // The write's end is counted with its own WL, and the RD waits the larger tWTR_L of the two
-    // tables after it. Every PRE waits the larger tWR after the same end.
+    // tables after it. Every PRE waits the larger tWR after the same end. Both holds release
+    // one cycle after their bound.
     write_end = write_cycle + request_latency[write] + BL;
     if (request_latency[write] != pam3_latency)
       fail($sformatf("bench error, %s: WR issued with WL %0d", name, request_latency[write]));
-    read_bound = write_end + larger(table_value[PAM3_NORMAL][TWTR_L], table_value[NRZ_NORMAL][TWTR_L]);
-    pre_bound = write_end + larger(table_value[PAM3_NORMAL][TWR], table_value[NRZ_NORMAL][TWR]);
+    read_bound = write_end + larger(table_value[PAM3_NORMAL][TWTR_L], table_value[NRZ_NORMAL][TWTR_L]) + 1;
+    pre_bound = write_end + larger(table_value[PAM3_NORMAL][TWR], table_value[NRZ_NORMAL][TWR]) + 1;
     if (request_issue[hit] < read_bound)
       fail($sformatf("%s: RD of the hit in cycle %0d, before %0d", name, request_issue[hit], read_bound));
     if (miss_read && request_pre[miss] == NONE)
