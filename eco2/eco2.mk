@@ -6,7 +6,7 @@ ECO2_OUT ?= build/eco2
 ECO2_SRC = $(ECO2_OUT)/src
 S1000_ECO2_OUT ?= build/s1000_eco2
 S1000_ECO2_SRC = $(S1000_ECO2_OUT)/src
-ECO2_PATCHES = $(wildcard eco2/rtl.patch eco2/model.patch)
+ECO2_PATCHES = $(wildcard eco2/rtl.patch eco2/model.patch bursts/rtl.patch bursts/model.patch)
 
 .PHONY: eco2-src s1000-eco2-src eco2-model-test
 
