@@ -263,28 +263,42 @@ def main():
     for index, (name, ref) in enumerate(next_states):
         sinks.setdefault(ref, []).append((0, ("state", index, None)))
     buffers = 0
-    for ref, readers in sorted(sinks.items(), key=lambda item: str(item[0])):
+
+    # A net with more readers than one level of buffers carries gets a level more: each
+    # buffer of the first level is then a reader of the net itself.
+    def spread(ref, readers):
+        nonlocal buffers
         if len(readers) <= args.fanout:
-            continue
+            return
         readers.sort(key=lambda reader: (-reader[0], str(reader[1])))
         count = 1
         while (args.fanout - count) + count * args.fanout < len(readers):
             count += 1
-        if count > args.fanout:
-            sys.exit(f"spare_map: FAIL {ref} drives {len(readers)} pins, more than one level of buffers carries")
-        keep = args.fanout - count
+        deeper = count > args.fanout
+        if deeper:
+            count = -(-len(readers) // args.fanout)
+            keep = 0
+        else:
+            keep = args.fanout - count
         rest = readers[keep:]
+        upper = []
         for group in range(count):
             part = rest[group::count]
             if not part:
                 continue
             buffered = new_gate("BUFx2_ASAP7_75t_R", {"A": ref}, "Y")
             buffers += 1
+            upper.append((1 + max(chain for chain, _ in part), ("gate", len(cone) - 1, "A")))
             for _, (kind, index, pin) in part:
                 if kind == "gate":
                     cone[index][2][pin] = buffered
                 else:
                     next_states[index] = (next_states[index][0], buffered)
+        if deeper:
+            spread(ref, upper)
+
+    for ref, readers in sorted(sinks.items(), key=lambda item: str(item[0])):
+        spread(ref, readers)
     # the cone again in the order of its nets, drivers first
     owner = {net: name for name, _, _, _, net in cone}
     by_name = {entry[0]: entry for entry in cone}
