@@ -468,13 +468,13 @@ The power manager raises ``pm_req`` with ``pm_mode`` stable and holds both until
    - Only the signaling differs: a re-time, with no drain. Bursts in flight go on.
 
 3. For a drain or re-time, the active table is swapped to the one that ``pm_mode`` selects.
-4. ``pm_ack`` rises (after a refresh hold, 2 to 6 cycles after the hold's last PRE). While it is 1 no command is issued, and the power manager switches the device and the PHY (or sends refresh, after a refresh hold).
+4. ``pm_ack`` rises: 16 cycles after ``pm_req`` is first sampled 1 for a re-time, 17 for a drain on a quiet block and otherwise 9 cycles after the first cycle in which no burst is in flight, and 2 to 6 cycles after a refresh hold's last PRE. While it is 1 no command is issued, and the power manager switches the device and the PHY (or sends refresh, after a refresh hold).
 5. The power manager lowers ``pm_req``. ``pm_ack`` falls in the next cycle, and issue resumes from the fourth cycle after the one in which ``pm_req`` is first sampled 0, against the new table.
 
 A burst is in flight on its channel from its RD or WR until its end, which is counted with the RL, WL and tWR under which it was issued. A RD in cycle T ends in cycle T + RL + BL, once its notice has been sent and its data has ended. A WR ends in cycle T + WL + BL + tWR, the end of its data plus its own tWR. A later command under another table never shortens what an earlier one left. The drain, the refresh hold, ``pm_idle`` and the hold of a table write (see Registers) all wait on this.
 
 Reads issued before a swap keep the due cycle that they were issued with, so their notices are unchanged.
-After a swap, each channel holds its commands against the last read burst and the last write burst that it issued before the swap, each with its end counted as above:
+After a swap, each channel holds its commands against the last read burst and the last write burst that it issued before the swap. Here a burst's end is the end of its data, counted with the RL or WL under which it was issued (T + RL + BL or T + WL + BL for a command in cycle T):
 
 - A RD or WR is held until its data starts after both bursts have ended.
 - A RD is also held until the larger tWTR_L of the swap's two tables has passed after the end of that write burst (see Write-to-read turnaround across a re-time).
