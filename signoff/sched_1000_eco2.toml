@@ -5,24 +5,18 @@ design = "build/s1000_eco2/design.json"
 level = "build/s1000_eco2"
 
 [files]
-synth = "$level/synth/sched.v"
-def = "$level/final/sched.def"
-gds = "$level/final/sched.gds"
+synth = "$level/flow/synth/sched.v"
+def = "$level/flow/final/sched.def"
+gds = "$level/flow/final/sched.gds"
 
-# START LAYOUT
-# Release 1.2's speed grade layout stays as it was placed, routed and clocked, apart from
-# the gates that the patch leaves without loads. Its M8 and M9 are those of the 800 MHz
-# block, which the grade's own sign-off holds.
+# PLACE OF THE 800 MHZ BLOCK
+# Laid out again from its sources with the grade's flow, it takes the place of release
+# 1.2's grade layout in the floorplan above it, so die, pins, pin order and the M8 and M9
+# grid stay those of that layout, which are the 800 MHz block's.
 [frozen]
 start = "build/s1000/flow/final/sched.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["pins", "pin_order", "outline"]
 layers = ["M9", "M8"]
-except = ["u_fence._594_", "u_fence._547_", "u_fence._601_", "u_fence._324_"]
-reason = "four gates of the old next states of u_fence.bursts_done, u_fence.idle and u_fence.old_live, left without loads by the patch, are removed; only the new cells are placed, and no start cell moves"
-
-[[goal]]
-figure = "cells_added"
-max = 1500
 
 [[mode]]
 name = "func"
@@ -76,6 +70,13 @@ plusargs = ["+lead=1 +strict", "+lead=0 +strict"]
 top = "sched_held_write_tb"
 files = ["tests/bench/sched_held_write_tb.sv", "$level/src/rtl/sim/fakeregfile_32x46.v", "$level/src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
 plusargs = ["+strict"]
+
+# The bench of bursts followed across swaps: a write's recovery across a re-time, a write
+# from before the first of two swaps, and a write to the left table after its bursts.
+[[extra_bench]]
+top = "sched_swap_bursts_tb"
+files = ["tests/bench/sched_swap_bursts_tb.sv", "$level/src/rtl/sim/fakeregfile_32x46.v", "$level/src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
+plusargs = ["+period_ns=1.0"]
 
 # The grade's second ECO against the 800 MHz second ECO's RTL, cycle for cycle at every
 # port, under random traffic with refills from the SRAMs, table writes, mode changes and

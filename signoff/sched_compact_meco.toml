@@ -73,6 +73,13 @@ top = "sched_held_write_tb"
 files = ["tests/bench/sched_held_write_tb.sv", "$src/rtl/sim/fakeregfile_32x46.v", "$src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
 plusargs = ["+strict"]
 
+# The bench of bursts followed across swaps: a write's recovery across a re-time, a write
+# from before the first of two swaps, and a write to the left table after its bursts.
+[[extra_bench]]
+top = "sched_swap_bursts_tb"
+files = ["tests/bench/sched_swap_bursts_tb.sv", "$src/rtl/sim/fakeregfile_32x46.v", "$src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
+plusargs = ["+period_ns=1.25"]
+
 [[extra_bench]]
 top = "sched_tras_hold_tb"
 files = ["tests/bench/sched_tras_hold_tb.sv", "$src/rtl/sim/fakeregfile_32x46.v", "$src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]

@@ -5,23 +5,18 @@ design = "build/eco2/design.json"
 src = "build/eco2/src"
 
 [files]
-synth = "build/eco2/synth/sched.v"
-def = "build/eco2/final/sched.def"
-gds = "build/eco2/final/sched.gds"
+synth = "build/eco2/flow/synth/sched.v"
+def = "build/eco2/flow/final/sched.def"
+gds = "build/eco2/flow/final/sched.gds"
 
-# START LAYOUT
-# Release 1.1's ECO layout stays as it was placed, routed and clocked, apart from the
-# gates that the patch leaves without loads.
+# PLACE OF THE 800 MHZ BLOCK
+# Laid out again from its sources with the frozen block's flow, it takes the place of
+# release 1.1's ECO layout in the floorplan above it, so die, pins, pin order and the
+# M8 and M9 grid stay those of that layout.
 [frozen]
 start = "build/eco/final/sched.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["pins", "pin_order", "outline"]
 layers = ["M9", "M8"]
-except = ["u_fence._540_", "u_fence._539_", "u_fence._547_", "u_fence._538_"]
-reason = "four gates of the old next states of u_fence.bursts_done, u_fence.idle and u_fence.old_live, left without loads by the patch, are removed; only the new cells are placed, and no start cell moves"
-
-[[goal]]
-figure = "cells_added"
-max = 1500
 
 [[mode]]
 name = "func"
@@ -75,6 +70,13 @@ plusargs = ["+lead=1 +strict", "+lead=0 +strict"]
 top = "sched_held_write_tb"
 files = ["tests/bench/sched_held_write_tb.sv", "$src/rtl/sim/fakeregfile_32x46.v", "$src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
 plusargs = ["+strict"]
+
+# The bench of bursts followed across swaps: a write's recovery across a re-time, a write
+# from before the first of two swaps, and a write to the left table after its bursts.
+[[extra_bench]]
+top = "sched_swap_bursts_tb"
+files = ["tests/bench/sched_swap_bursts_tb.sv", "$src/rtl/sim/fakeregfile_32x46.v", "$src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
+plusargs = ["+period_ns=1.25"]
 
 [[macro]]
 name = "fakeregfile_32x46"
