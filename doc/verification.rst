@@ -60,9 +60,8 @@ The DFI checker holds every RD after a re-time to the larger tWTR_L of the two t
 
 Weaknesses of the ECO bench:
 
-- Both RTLs issue the first RD after a re-time one cycle after the hold's bound, never at it (12 of 12 in the erratum run, none of 47 re-times in the fence run at the bound). This is safe, and the run allows 2 cycles.
+- The erratum run allows a RD up to 2 cycles after the hold's bound, where the interface gives one cycle (Interface, Mode changes and refresh hold). Both RTLs issue it one cycle after the bound (12 of 12 in the erratum run).
 - The reference model also applies the new table's WL + BL + tWTR rule to writes issued before the swap, where the checker uses the hold alone. The specification's "all other timers compare against the new table" allows either reading, and the two differ only when NRZ to PAM3 lengthens WL.
-- A drain soon after a re-time ends the hold, since only the latest swap is tracked, and a drain waits for write data plus tWR, not tWTR_L.
 - The counts are one RD per channel and re-time, so they are small.
 
 Scan of the ECO's registers
@@ -133,6 +132,32 @@ The two new RTLs (``build/eco2/src``, ``build/s1000_eco2/src``) run the locked b
      - The fence's latency on a quiet block: ``pm_ack`` 16 cycles after ``pm_req`` is first sampled for a re-time, and 17 for a drain (Specification, Second ECO).
 
 ``make eco2-strict`` runs both directed benches with ``+strict`` on both new RTLs, and they pass. ``make eco2-strict-bad`` runs them on the frozen, ECO and grade RTL, with and without ``+strict``: every run must pass without it, and on each RTL some run must fail with it, so that only an early release can fail them. The held-write bench counts 14 early releases on each released RTL, and the table-write bench 3 (``+lead=1``) and 2 (``+lead=0``). ``make eco2-diagnosis`` repeats them with ``tests/bench/hold_trace.sv`` bound into the decoder and the fence, which prints the terms of the hold when a held write leaves (run 028). The trace reads internal signals and is not part of sign-off.
+
+Bursts across swaps
+-------------------
+
+``tests/bench/sched_swap_bursts_tb.sv`` was written from the interface specification. It drives the block at its pins and checks every DFI command, notice and ``pm_idle`` cycle against the timing rules and the holds of each swap, and each case against its bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it covers
+   * - 1
+     - PAM3 normal with WL 24 and tWR 30 (and again with WL 60 and tWR 100), a WR in T, a re-time to NRZ normal with a WR to another bank group accepted during it, then a drain: ``pm_ack`` no earlier than 9 cycles after the first write's recovery has ended, and ``pm_idle`` 0 until then and 1 within 4 cycles after, in a run without the drain.
+   * - 2
+     - A WR under PAM3 normal with WL 30, then two re-times (and again with WL 120 and 60, tWTR_L 40), or a re-time and a drain, with a hit and a miss accepted during the second change: the hit's RD no earlier than one cycle after the write's data end plus the larger tWTR_L, the miss's PRE no earlier than one cycle after it plus the larger tWR.
+   * - 3
+     - A read every 5 cycles to open rows of one channel across a re-time, then, 30 cycles after every burst from before the swap has ended, a write to the left table and a read to another channel: the write leaves in its 3 decoder cycles and the read's first command comes in W+8.
+
+The extra benches of ``sched_eco2``, ``sched_1000_eco2``, ``sched_compact`` and ``sched_compact_meco`` run it. ``make swap-bench`` runs it on the three RTLs of those levels, where it must pass, and ``make swap-bench-bad`` on the frozen, ECO and grade RTLs, which keep the faults, where each run must fail cases 1, 2 and 3.
+
+Weaknesses of the bench:
+
+- Each bound is checked as the earliest cycle allowed. The cycles seen on the fixed RTL equal the bounds, one cycle after each hold's bound as the interface gives it, but a later release would pass.
+- Case 3's stream is light (a read every 5 cycles), so it shows the left table held 29 cycles, not the 170 of a heavier stream.
+- tRAS is checked against the active table's only.
+- The held-write bench accepts the request behind a held write from the seventh cycle after no burst is in flight, where the interface gives the ninth, so it would miss a regression of one or two cycles.
 
 Compact block
 -------------
