@@ -37,13 +37,15 @@ CLOCK_TAP_OPTIONS = -max_skew 40
 # Content stamps: the file is rewritten only when the sums of its inputs change.
 # Each stage's stamp also holds the one before it, because a rerun of the
 # floorplan empties the flow's work folder and every later stage must follow.
+# The sums go to a file named by the shell's process, because makes that run side by
+# side reach the same stamps, and a shared name let one remove the other's file.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new && \
+		if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts grt congestion_map route final views views_sdc_check views_sdc_check_bad clock_report clock_report_bad image final_image check_floorplan check_floorplan_bad equivalence FORCE
+.PHONY: synth floorplan place cts grt congestion_map route final views views_sdc_check views_sdc_check_bad clock_report clock_report_bad image final_image check_floorplan check_floorplan_bad check_power check_power_bad equivalence FORCE
 FORCE:
 comma := ,
 
@@ -286,6 +288,40 @@ check_floorplan_bad:
 		if [ $$status -eq 1 ] && grep -q "is R180, expected" $(FLOW_OUT)/check_bad.log; then \
 			echo "check_floorplan refuses the rotated macro, as it must"; \
 		else echo "check_floorplan did not refuse tests/cases/rotated_macro.def"; exit 1; fi
+
+# SUPPLY CHECK
+# The supply nets of the placed database, every supply pin of its cells and macros against
+# the global connection rules, and the grid of each supply net. Passes only on exit 0 and
+# the script's closing line.
+CHECK_POWER = $(PNR_EXE) -threads $(FLOW_THREADS) -exit scripts/check_power.tcl
+
+check_power: $(FLOW_OUT)/place.def
+	CHECK_DB=$(ORFS_RESULTS)/3_place.odb CHECK_REPORTS=$(FLOW_OUT)/check_power $(CHECK_POWER) > $(FLOW_OUT)/check_power.log 2>&1; \
+		status=$$?; grep -E "^(ok|FAIL|check_power):" $(FLOW_OUT)/check_power.log; \
+		test $$status -eq 0 && grep -q "^check_power: .* the grid reaches them" $(FLOW_OUT)/check_power.log
+
+# The frozen floorplan and placement are built again in a folder of their own with a copy
+# of the grid hook that lacks the rule for the VDD pins. The check must refuse that placed
+# database for the cells' VDD pins, which are left on no net. The VDDPE, VDDCE and VSSE
+# rules name no pin of the kit's cells or of the register file, so dropping one of them
+# changes nothing.
+POWER_BAD = $(abspath $(CHECKS_OUT))/power_bad
+POWER_BAD_RESULTS = $(POWER_BAD)/orfs/results/asap7/sched/base
+
+check_power_bad: $(FLOW_OUT)/synth/sched.v
+	rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD_RESULTS)
+	sed '/-pin_pattern {^VDD\$$}/d' flow/pdn.tcl > $(POWER_BAD)/pdn.tcl
+	@test $$(diff flow/pdn.tcl $(POWER_BAD)/pdn.tcl | grep -c '^<') -eq 1 \
+		|| { echo "the copy of flow/pdn.tcl does not lack exactly one line"; exit 1; }
+	cp $(FLOW_OUT)/synth/sched.v $(POWER_BAD_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC_FILE) $(POWER_BAD_RESULTS)/1_2_yosys.sdc
+	$(ORFS) WORK_HOME=$(POWER_BAD)/orfs PDN_TCL=$(POWER_BAD)/pdn.tcl do-1_synth do-floorplan do-place \
+		> $(POWER_BAD)/flow.log 2>&1 || { tail -20 $(POWER_BAD)/flow.log; exit 1; }
+	@CHECK_DB=$(POWER_BAD_RESULTS)/3_place.odb CHECK_REPORTS=$(POWER_BAD) $(CHECK_POWER) > $(POWER_BAD)/check.log 2>&1; \
+		status=$$?; grep -E "^(FAIL|check_power):" $(POWER_BAD)/check.log; \
+		if [ $$status -eq 1 ] && grep -q "^FAIL: [0-9]* VDD pins on no net" $(POWER_BAD)/check.log; then \
+			echo "check_power refuses the grid hook without the VDD rule, as it must"; \
+		else echo "check_power did not refuse $(POWER_BAD_RESULTS)/3_place.odb for its VDD pins"; exit 1; fi
 
 # EQUIVALENCE
 # Placed netlist against the RTL, scan_en held at 0 and the scan outputs taken off both.
