@@ -46,6 +46,22 @@ function:
 early: build/flow/place.def
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
 
+# The levels that CI doesn't place are checked on the synthesized netlist of their patched
+# RTL, so no tap is judged there.
+.PHONY: eco-early eco2-early s1000-eco2-early meco-early
+
+eco-early: eco-synth
+	signoff run $(SIGNOFF_ECO_CONFIG) --early $(ECO_OUT)/synth/sched.v --out build/signoff/eco_early -j $(SIGNOFF_JOBS)
+
+eco2-early: eco2-synth
+	signoff run $(SIGNOFF_ECO2_CONFIG) --early $(ECO2_OUT)/flow/synth/sched.v --out build/signoff/eco2_early -j $(SIGNOFF_JOBS)
+
+s1000-eco2-early: s1000-eco2-synth
+	signoff run $(SIGNOFF_1000_ECO2_CONFIG) --early $(S1000_ECO2_OUT)/flow/synth/sched.v --out build/signoff/s1000_eco2_early -j $(SIGNOFF_JOBS)
+
+meco-early: meco-synth
+	signoff run $(SIGNOFF_MECO_CONFIG) --early $(MECO_OUT)/synth/sched.v --out build/signoff/meco_early -j $(SIGNOFF_JOBS)
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash .ci/checks.sh

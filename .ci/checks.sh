@@ -3,20 +3,21 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+results=build/ci/results.txt
+: > "$results"
 
-passed=0
-failed=0
+# Three lanes run side by side after the shared steps. Each sign-off run takes 5 jobs,
+# so that the lanes fill the machine's 15 cores.
+export SIGNOFF_JOBS=5
+
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$results"
   else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -25 "build/ci/$name.log"
+    echo "FAIL $name ($((SECONDS - start)) s)" | tee -a "$results"
   fi
 }
 
@@ -29,49 +30,92 @@ signoff_step() {
   test "$status" -eq 0 && grep -q "^SIGNOFF PARTIAL" "$log"
 }
 
-step function signoff_step build/ci/function_verdict.log make function
+# SHARED STEPS
+# The frozen placement, which the other placements read for their pins, and every
+# level's patched sources, so that no two lanes build the same file.
 step place make place
-step floorplan make check_floorplan
-step floorplan_bad make check_floorplan_bad
-step early signoff_step build/ci/early_verdict.log make early
-step equivalence make equivalence
-step model_test make model-test
+step sources make eco-src s1000-src eco2-src s1000-eco2-src meco-src compact-src
 
-# ECO: the patched bench beside the frozen one, its refusal of the frozen RTL, and the patched model
-step eco_bench signoff_step build/ci/eco_bench_verdict.log make eco-bench
-step eco_bench_frozen_rtl make eco-bench-frozen-rtl
-step eco_model_test make eco-model-test
+# LAYOUTS
+# For each placed level: placement, floorplan check, supply check, early constraint check
+# and equivalence of the placed netlist; the floorplan check's and the supply check's bad
+# cases on the frozen design, and the 2:1 bad case on the compact block.
+layout_lane() {
+  step floorplan make check_floorplan
+  step floorplan_bad make check_floorplan_bad
+  step power make check_power
+  step power_bad make check_power_bad
+  step early signoff_step build/ci/early_verdict.log make early
+  step equivalence make equivalence
 
-# 1,000 MHz grade: its function with the locked and the directed bench, placement, floorplan, early check and equivalence
-step s1000_function signoff_step build/ci/s1000_function_verdict.log make s1000-function
-step s1000_place make s1000-place
-step s1000_floorplan make s1000-check-floorplan
-step s1000_early signoff_step build/ci/s1000_early_verdict.log make s1000-early
-step s1000_equivalence make s1000-equivalence
+  step s1000_place make s1000-place
+  step s1000_floorplan make s1000-check-floorplan
+  step s1000_power make s1000-check-power
+  step s1000_early signoff_step build/ci/s1000_early_verdict.log make s1000-early
+  step s1000_equivalence make s1000-equivalence
 
-# Second ECO: both new RTLs with the locked, strict directed and lockstep benches, the
-# strict benches passing on them and refusing the three released RTLs, and the patched model
-step eco2_function signoff_step build/ci/eco2_function_verdict.log make eco2-function
-step s1000_eco2_function signoff_step build/ci/s1000_eco2_function_verdict.log make s1000-eco2-function
-step eco2_strict make eco2-strict
-step eco2_strict_bad make eco2-strict-bad
-step eco2_model_test make eco2-model-test
+  step compact_place make compact-place
+  step compact_floorplan make compact-check-floorplan
+  step compact_floorplan_bad make compact-check-floorplan-bad
+  step compact_power make compact-check-power
+  step compact_early signoff_step build/ci/compact_early_verdict.log make compact-early
+  step compact_equivalence make compact-equivalence
+}
 
-# Compact block: its placement from its own synthesis, the floorplan check with its chain
-# lengths and pin edges, and the check's refusal of a die that is not 2:1
-step compact_place make compact-place
-step compact_floorplan make compact-check-floorplan
-step compact_floorplan_bad make compact-check-floorplan-bad
+# FUNCTION
+# The frozen function; the ECO's bench beside the frozen one, its refusal of the frozen
+# RTL and the patched model; the second ECO's new RTLs with the locked, strict directed
+# and lockstep benches, the strict benches passing on them and refusing the three
+# released RTLs, and the patched model; the metal-only ECO's RTL with the locked bench
+# and its patch, the second ECO's strict benches and the tRAS hold bench with +strict,
+# the hold bench's refusal of release 1.4's RTL, the form bench of the registered hold
+# and its bad case, and the patched model.
+function_lane() {
+  step function signoff_step build/ci/function_verdict.log make function
+  step eco_bench signoff_step build/ci/eco_bench_verdict.log make eco-bench
+  step eco_bench_frozen_rtl make eco-bench-frozen-rtl
+  step eco_model_test make eco-model-test
 
-# Metal-only ECO: the new RTL with the locked bench and its patch, the second ECO's strict
-# benches and the tRAS hold bench with +strict, the hold bench's refusal of release 1.4's
-# RTL, the form bench of the registered hold and its bad case, and the patched model
-step meco_function signoff_step build/ci/meco_function_verdict.log make meco-function
-step meco_strict make meco-strict
-step meco_strict_bad make meco-strict-bad
-step meco_form make meco-form
-step meco_form_bad make meco-form-bad
-step meco_model_test make meco-model-test
+  step eco2_function signoff_step build/ci/eco2_function_verdict.log make eco2-function
+  step s1000_eco2_function signoff_step build/ci/s1000_eco2_function_verdict.log make s1000-eco2-function
+  step eco2_strict make eco2-strict
+  step eco2_strict_bad make eco2-strict-bad
+  step eco2_model_test make eco2-model-test
 
+  step meco_function signoff_step build/ci/meco_function_verdict.log make meco-function
+  step meco_strict make meco-strict
+  step meco_strict_bad make meco-strict-bad
+  step meco_form make meco-form
+  step meco_form_bad make meco-form-bad
+  step meco_model_test make meco-model-test
+}
+
+# GRADE FUNCTION AND NETLIST EARLY CHECKS
+# The 1,000 MHz grade's function with the locked and the directed bench, the model's
+# tests, and the early constraint check of each level that CI doesn't place, on the
+# synthesized netlist of its patched RTL.
+netlist_lane() {
+  step s1000_function signoff_step build/ci/s1000_function_verdict.log make s1000-function
+  step model_test make model-test
+
+  step eco_early signoff_step build/ci/eco_early_verdict.log make eco-early
+  step eco2_early signoff_step build/ci/eco2_early_verdict.log make eco2-early
+  step s1000_eco2_early signoff_step build/ci/s1000_eco2_early_verdict.log make s1000-eco2-early
+  step meco_early signoff_step build/ci/meco_early_verdict.log make meco-early
+}
+
+layout_lane &
+function_lane &
+netlist_lane &
+wait
+
+# FAILED STEPS
+for name in $(awk '$1 == "FAIL" {print $2}' "$results"); do
+  echo "--- $name"
+  tail -25 "build/ci/$name.log"
+done
+
+passed=$(grep -c "^PASS" "$results")
+failed=$(grep -c "^FAIL" "$results")
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -32,7 +32,8 @@ compact-synth compact-floorplan: compact-src
 compact-place compact-cts compact-grt compact-route compact-final: compact-src build/flow/place.def
 	$(COMPACT_FLOW) $(patsubst compact-%,%,$@)
 
-.PHONY: compact-views compact-image compact-place-image compact-congestion-map compact-check-floorplan compact-early
+.PHONY: compact-views compact-image compact-place-image compact-congestion-map compact-check-floorplan compact-check-power \
+	compact-equivalence compact-early
 
 # runs/sched_compact_congestion.png, generated from the global route of the layout.
 compact-congestion-map: compact-grt
@@ -51,6 +52,9 @@ compact-place-image: compact-place
 
 compact-check-floorplan: compact-place
 	$(COMPACT_FLOW) check_floorplan
+
+compact-check-power compact-equivalence: compact-place
+	$(COMPACT_FLOW) $(subst -,_,$(patsubst compact-%,%,$@))
 
 compact-early: compact-place
 	signoff run $(SIGNOFF_COMPACT_CONFIG) --early $(COMPACT_OUT)/flow/place.def --out build/signoff/compact_early -j $(SIGNOFF_JOBS)

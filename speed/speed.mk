@@ -43,7 +43,7 @@ s1000-synth: s1000-src
 s1000-place s1000-cts s1000-route s1000-final: s1000-src build/flow/place.def
 	$(S1000_FLOW) $(patsubst s1000-%,%,$@)
 
-.PHONY: s1000-views s1000-image s1000-equivalence s1000-check-floorplan s1000-early
+.PHONY: s1000-views s1000-image s1000-equivalence s1000-check-floorplan s1000-check-power s1000-early
 
 s1000-views: s1000-final
 	$(S1000_FLOW) $(S1000_OUT)/flow/views/sched.lef
@@ -51,8 +51,8 @@ s1000-views: s1000-final
 s1000-image: s1000-final
 	$(S1000_FLOW) final_image
 
-s1000-equivalence s1000-check-floorplan: s1000-place
-	$(S1000_FLOW) $(patsubst check-floorplan,check_floorplan,$(patsubst s1000-%,%,$@))
+s1000-equivalence s1000-check-floorplan s1000-check-power: s1000-place
+	$(S1000_FLOW) $(subst -,_,$(patsubst s1000-%,%,$@))
 
 s1000-early: s1000-place
 	signoff run $(SIGNOFF_1000_CONFIG) --early $(S1000_OUT)/flow/place.def --out build/signoff/s1000_early -j $(SIGNOFF_JOBS)
