@@ -14,7 +14,9 @@ all: place
 FROZEN_CHAINS := 679,679,679,680,679,679,679,680,679,679,679,680,678,679,679,679
 ECO_CHAINS := 680,680,679,680,679,679,679,680,680,679,679,680,683,679,679,679
 S1000_CHAINS := 680,681,681,681,680,681,681,681,680,681,681,681,680,680,680,681
-COMPACT_CHAINS := 688,689,689,689,688,689,689,689,688,689,689,689,688,688,688,689
+COMPACT_CHAINS := 702,702,702,702,702,702,702,702,702,702,702,702,701,701,701,702
+ECO2_CHAINS := 693,693,693,693,693,693,693,693,693,693,693,693,692,692,692,693
+S1000_ECO2_CHAINS := 694,694,694,694,694,694,694,694,694,694,694,694,693,693,693,694
 
 include tools/flow.mk
 include tools/checks.mk
@@ -25,10 +27,12 @@ include speed/speed.mk
 include tools/speed.mk
 include eco2/eco2.mk
 include tools/eco2.mk
+include eco2/layout.mk
 include compact/compact.mk
 include meco/meco.mk
 include tools/meco_bench.mk
 include tools/meco.mk
+include tools/swap_bench.mk
 
 # FUNCTION
 # Testbench runs, coverage and mutants on the RTL, as sign-off runs them.
@@ -67,12 +71,11 @@ ci:
 	bash .ci/checks.sh
 
 # SIGN-OFF
-# Rebuilds the frozen layout, the ECO on it, the 1,000 MHz grade, the second ECO on the
-# ECO and on the grade, and the compact block, with the hand-off views of each, runs the
-# whole sign-off of each, then the project's own checks on each final netlist, and
-# compares the frozen and ECO layouts with release 1.1, the grade's with release 1.2 and
-# the second ECO's with release 1.3. Every step runs, and the target fails if any of
-# them did.
+# Rebuilds the frozen layout, the ECO on it, the 1,000 MHz grade, the second ECO's two
+# layouts, the compact block and the metal-only ECO on it, with the hand-off views of
+# each, runs the whole sign-off of each, then the project's own checks on each final
+# netlist, and compares the frozen and ECO layouts with release 1.1 and the grade's with
+# release 1.2. Every step runs, and the target fails if any of them did.
 SIGNOFF_ECO_CONFIG := signoff/sched_eco.toml
 OWN_CHECKS = clock_report clock_report_bad check_floorplan check_floorplan_bad \
 	scan_shift scan_shift_bad xprop xprop_bad slvt_share slvt_share_bad views_sdc_check views_sdc_check_bad \
@@ -91,7 +94,7 @@ SIGNOFF_MECO_CONFIG := signoff/sched_compact_meco.toml
 # bad case, and the compact floorplan's 2:1 bad case on the same outline.
 MECO_LEVEL_CHECKS = meco-strict meco-strict-bad meco-form meco-form-bad meco-model-test meco-masks meco-masks-bad \
 	compact-check-floorplan-bad
-ECO2_LEVEL_CHECKS = eco2-patch-bad eco2-strict eco2-strict-bad
+ECO2_LEVEL_CHECKS = eco2-strict eco2-strict-bad swap-bench swap-bench-bad
 
 signoff: final views s1000-final s1000-views eco2 s1000-eco2 eco2-views s1000-eco2-views compact-final compact-views meco meco-views
 	mkdir -p build/signoff
@@ -144,15 +147,15 @@ signoff: final views s1000-final s1000-views eco2 s1000-eco2 eco2-views s1000-ec
 
 # LAYOUT DIGESTS
 # SHA-256 of each design's DEF, and of its GDS with the write times zeroed. The frozen
-# and ECO layouts must equal release 1.1's, the grade's release 1.2's and the second
-# ECO's release 1.3's, since nothing that came later changes what their builds read. The
-# compact block's and the metal-only ECO's are printed: release 1.4's compact layout is
-# superseded by the spare-cell layout of release 1.5.
+# and ECO layouts must equal release 1.1's and the grade's release 1.2's, since nothing
+# that came later changes what their builds read. The others are printed: the second
+# ECO's, the compact block's and the metal-only ECO's layouts of releases 1.3 to 1.5 are
+# superseded by those laid out with the burst fix.
 RELEASE_DIGESTS = runs/release-1.1.sha256
-RELEASED = runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256
+RELEASED = runs/release-1.1.sha256 runs/release-1.2.sha256
 LAYOUTS = build/flow/final/sched.def build/flow/final/sched.gds build/eco/final/sched.def build/eco/final/sched.gds \
 	$(S1000_OUT)/flow/final/sched.def $(S1000_OUT)/flow/final/sched.gds \
-	$(ECO2_OUT)/final/sched.def $(ECO2_OUT)/final/sched.gds $(S1000_ECO2_OUT)/final/sched.def $(S1000_ECO2_OUT)/final/sched.gds \
+	$(ECO2_FINAL)/sched.def $(ECO2_FINAL)/sched.gds $(S1000_ECO2_FINAL)/sched.def $(S1000_ECO2_FINAL)/sched.gds \
 	$(COMPACT_FINAL)/sched.def $(COMPACT_FINAL)/sched.gds $(MECO_OUT)/final/sched.def $(MECO_OUT)/final/sched.gds
 DIGEST_BAD = build/checks/layout_digest_bad
 
