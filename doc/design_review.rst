@@ -477,5 +477,5 @@ These cases were found in the RTL of ``sched_compact_meco`` and ``sched_1000_eco
    * - B6
      - On the spare-cell layout with the fix, the metal-only ECO's cone reads one net 19 times, more than one level of spare buffers at a fan-out of 4 carries, and the mapping refused it.
      - minor
-     - The mapping adds a second level of spare buffers for such a net.
-     - The mapping log of run 039
+     - The mapping gives such a net buffers of the least wider fan-out that carries it in one level (5 pins each for 19). A second level of buffers, tried first, spent 7 of the 72 spare buffers on the net, took the nearest free ones from up to 33 um away and left 8 buffer inputs over the slew limit and setup 56 ps short.
+     - The mapping log and the level's ``slack`` and ``electrical`` items (run 039)
