@@ -2,9 +2,13 @@
 # sched_eco2 and sched_1000_eco2 are laid out again from their patched sources, each
 # with the flow rules, settings and hooks of the layout that it takes the place of (the
 # frozen block's at 800 MHz, the grade's at 1,000 MHz), in folders of their own. Die,
-# pins, pin order and the M8 and M9 grid stay those of the 800 MHz block.
-ECO2_FLOW_VARS = FLOW_OUT=$(ECO2_OUT)/flow RTL_DIR=$(ECO2_SRC)/rtl FLOW_CHAINS=$(ECO2_CHAINS) \
-	FINAL_IMAGE=runs/sched_eco2.png
+# pins, pin order and the M8 and M9 grid stay those of the 800 MHz block, and both read
+# their pins from the frozen placed layout.
+ECO2_FLOW_VARS = FLOW_OUT=$(ECO2_OUT)/flow RTL_DIR=$(ECO2_SRC)/rtl FLOW_CONFIG=flow/config_eco2.mk \
+	FLOW_SCRIPTS="flow/config.mk flow/config_eco2.mk flow/parasitics.tcl flow/outline.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl" \
+	PLACE_SCRIPTS="flow/pins_1000.tcl flow/scan_stitch.tcl flow/report_place.tcl build/flow/place.def" \
+	CTS_SCRIPTS="flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_repair_compact.tcl flow/clock_gates_early.tcl" \
+	FLOW_CHAINS=$(ECO2_CHAINS) CHECK_FLOW_CONFIG="flow/config.mk flow/config_eco2.mk" FINAL_IMAGE=runs/sched_eco2.png
 ECO2_FLOW = $(MAKE) --no-print-directory $(ECO2_FLOW_VARS)
 
 S1000_ECO2_FLOW_VARS = FLOW_OUT=$(S1000_ECO2_OUT)/flow RTL_DIR=$(S1000_ECO2_SRC)/rtl FLOW_CONFIG=flow/config_1000.mk \
@@ -21,10 +25,9 @@ ECO2_STAGES = synth floorplan place cts grt route final
 
 .PHONY: $(addprefix eco2-,$(ECO2_STAGES)) $(addprefix s1000-eco2-,$(ECO2_STAGES)) eco2 s1000-eco2
 
-$(addprefix eco2-,$(ECO2_STAGES)): eco2-src
+$(addprefix eco2-,$(ECO2_STAGES)): eco2-src build/flow/place.def
 	$(ECO2_FLOW) $(patsubst eco2-%,%,$@)
 
-# The grade's pins are read from the frozen placed layout.
 $(addprefix s1000-eco2-,$(ECO2_STAGES)): s1000-eco2-src build/flow/place.def
 	$(S1000_ECO2_FLOW) $(patsubst s1000-eco2-%,%,$@)
 
