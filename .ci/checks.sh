@@ -66,7 +66,8 @@ layout_lane() {
 # The frozen function; the ECO's bench beside the frozen one, its refusal of the frozen
 # RTL and the patched model; the second ECO's new RTLs with the locked, strict directed
 # and lockstep benches, the strict benches passing on them and refusing the three
-# released RTLs, and the patched model; the metal-only ECO's RTL with the locked bench
+# released RTLs, the swap bench passing on the RTLs with the burst fix and refusing the
+# frozen, ECO and grade RTLs, and the patched model; the metal-only ECO's RTL with the locked bench
 # and its patch, the second ECO's strict benches and the tRAS hold bench with +strict,
 # the hold bench's refusal of release 1.4's RTL, the form bench of the registered hold
 # and its bad case, and the patched model.
@@ -80,6 +81,8 @@ function_lane() {
   step s1000_eco2_function signoff_step build/ci/s1000_eco2_function_verdict.log make s1000-eco2-function
   step eco2_strict make eco2-strict
   step eco2_strict_bad make eco2-strict-bad
+  step swap_bench make swap-bench
+  step swap_bench_bad make swap-bench-bad
   step eco2_model_test make eco2-model-test
 
   step meco_function signoff_step build/ci/meco_function_verdict.log make meco-function

@@ -476,6 +476,6 @@ These cases were found in the RTL of ``sched_compact_meco`` and ``sched_1000_eco
      - Case 6 of ``sched_held_write_tb`` with ``+strict``
    * - B6
      - On the spare-cell layout with the fix, the metal-only ECO's cone reads one net 19 times, more than one level of spare buffers at a fan-out of 4 carries, and the mapping refused it.
-     - minor
-     - The mapping gives such a net buffers of the least wider fan-out that carries it in one level (5 pins each for 19). A second level of buffers, tried first, spent 7 of the 72 spare buffers on the net, took the nearest free ones from up to 33 um away and left 8 buffer inputs over the slew limit and setup 56 ps short.
+     - serious
+     - The mapping adds a second level of spare buffers for such a net. The metal-only ECO then misses setup at SS by 56 ps, with 8 spare-buffer inputs over the slew limit: its cone spreads over 15 modules against 11 on the earlier layout, and the nearest free buffers lie up to 33 um away. Buffers of a wider fan-out for that net in one level were tried and missed by 102 ps. Open (``signoff/pending``).
      - The mapping log and the level's ``slack`` and ``electrical`` items (run 039)
