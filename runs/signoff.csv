@@ -31,49 +31,49 @@ sched_1000,timed_endpoints,46290
 sched_1000,wire_length_um,372284
 sched_1000_eco2,bench_column_fill_pct,96
 sched_1000_eco2,bench_idle_latency_cycles,5
-sched_1000_eco2,cell_area_um2,8901.89
+sched_1000_eco2,cell_area_um2,9136.25
 sched_1000_eco2,core_area_um2,20886.7
 sched_1000_eco2,die_area_um2,21723.6
 sched_1000_eco2,excepted_endpoints,2
 sched_1000_eco2,exceptions,5
-sched_1000_eco2,hold_slack_ns,0.01101
+sched_1000_eco2,hold_slack_ns,0.010317
 sched_1000_eco2,max_delays_ns,1
 sched_1000_eco2,period_ns,1
-sched_1000_eco2,power_mw,166.874
-sched_1000_eco2,setup_slack_ns,0.042556
-sched_1000_eco2,synth_cells,53167
-sched_1000_eco2,timed_endpoints,46290
-sched_1000_eco2,wire_length_um,373628
+sched_1000_eco2,power_mw,167.612
+sched_1000_eco2,setup_slack_ns,0.044077
+sched_1000_eco2,synth_cells,55465
+sched_1000_eco2,timed_endpoints,47148
+sched_1000_eco2,wire_length_um,382460
 sched_compact,bench_column_fill_pct,96
 sched_compact,bench_idle_latency_cycles,5
-sched_compact,cell_area_um2,8864.03
+sched_compact,cell_area_um2,9090.09
 sched_compact,core_area_um2,16606.6
 sched_compact,die_area_um2,17353.8
 sched_compact,excepted_endpoints,2
 sched_compact,exceptions,5
-sched_compact,hold_slack_ns,0.010125
+sched_compact,hold_slack_ns,0.010087
 sched_compact,max_delays_ns,1.25
 sched_compact,period_ns,1.25
-sched_compact,power_mw,133.878
-sched_compact,setup_slack_ns,0.169645
-sched_compact,synth_cells,50664
-sched_compact,timed_endpoints,46490
-sched_compact,wire_length_um,341345
+sched_compact,power_mw,133.984
+sched_compact,setup_slack_ns,0.146644
+sched_compact,synth_cells,52350
+sched_compact,timed_endpoints,47306
+sched_compact,wire_length_um,349760
 sched_compact_meco,bench_column_fill_pct,96
 sched_compact_meco,bench_idle_latency_cycles,5
-sched_compact_meco,cell_area_um2,8864.03
+sched_compact_meco,cell_area_um2,9090.09
 sched_compact_meco,core_area_um2,16606.6
 sched_compact_meco,die_area_um2,17353.8
 sched_compact_meco,excepted_endpoints,2
 sched_compact_meco,exceptions,5
-sched_compact_meco,hold_slack_ns,0.010125
+sched_compact_meco,hold_slack_ns,0.010276
 sched_compact_meco,max_delays_ns,1.25
 sched_compact_meco,period_ns,1.25
-sched_compact_meco,power_mw,133.884
-sched_compact_meco,setup_slack_ns,0.170113
-sched_compact_meco,synth_cells,50746
-sched_compact_meco,timed_endpoints,46534
-sched_compact_meco,wire_length_um,345159
+sched_compact_meco,power_mw,133.991
+sched_compact_meco,setup_slack_ns,-0.056096
+sched_compact_meco,synth_cells,52553
+sched_compact_meco,timed_endpoints,47356
+sched_compact_meco,wire_length_um,354668
 sched_eco,bench_column_fill_pct,96
 sched_eco,bench_idle_latency_cycles,5
 sched_eco,cell_area_um2,8677.78
@@ -91,16 +91,16 @@ sched_eco,timed_endpoints,46218
 sched_eco,wire_length_um,358696
 sched_eco2,bench_column_fill_pct,96
 sched_eco2,bench_idle_latency_cycles,5
-sched_eco2,cell_area_um2,8685.79
+sched_eco2,cell_area_um2,8910.19
 sched_eco2,core_area_um2,20886.7
 sched_eco2,die_area_um2,21723.6
 sched_eco2,excepted_endpoints,2
 sched_eco2,exceptions,5
-sched_eco2,hold_slack_ns,0.007105
+sched_eco2,hold_slack_ns,0.011573
 sched_eco2,max_delays_ns,1.25
 sched_eco2,period_ns,1.25
-sched_eco2,power_mw,133.767
-sched_eco2,setup_slack_ns,0.111666
-sched_eco2,synth_cells,50664
-sched_eco2,timed_endpoints,46218
-sched_eco2,wire_length_um,359905
+sched_eco2,power_mw,134.273
+sched_eco2,setup_slack_ns,0.135228
+sched_eco2,synth_cells,52350
+sched_eco2,timed_endpoints,47068
+sched_eco2,wire_length_um,364031
