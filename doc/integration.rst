@@ -273,19 +273,19 @@ All sinks include the 232 clock gates and the 40 clock pins of the register-file
 Second ECO (release 1.3)
 ------------------------
 
-Release 1.3 hands off two databases, ``sched_eco2`` for the 800 MHz places and ``sched_1000_eco2`` for the 1,000 MHz places. Each is the released layout of its grade (release 1.1's ECO layout, release 1.2's speed grade layout) with a functional ECO, so its die, pins, pin order, M8 and M9 straps, placement and clock tree are those of that release, and the top's floorplan and grid do not change. Only the timing views and test patterns are new.
+``sched_eco2`` serves the 800 MHz places and ``sched_1000_eco2`` the 1,000 MHz places. From release 1.6 each is laid out again from its sources in the die of its grade (release 1.1's ECO layout, release 1.2's speed grade layout), with the same pins, pin order and M8 and M9 straps, so the top's floorplan and grid do not change. Placement, clock tree, timing views and test patterns are new.
 
 The block now meets the interface's rule for held table writes (Interface, Registers). Two behaviours change at the ports:
 
 - A request behind a held table write issues later, once every burst ahead of the write has ended (a read after its notice and data, a write after its data and its tWR). A write to the active table that a re-time swaps away stays held until the queues have drained.
 - ``pm_idle`` rises later after a write, by the write's tWR (12 cycles in PAM3 normal), because it now waits for the write's recovery as well as its data. A power manager that waits for ``pm_idle`` before a power-state change therefore waits up to tWR longer.
 
-Traffic without table writes is unchanged, and so are the column fill, the idle latency of 5 cycles and the fence's latency. ``make eco2-views`` and ``make s1000-eco2-views`` write the same set of views as for ``sched`` into ``build/eco2/views`` and ``build/s1000_eco2/views``, by the same rule, one Liberty corner per session. The views of release 1.3 are those that its release run wrote. Scan has the same 16 chains and lengths as each start database, since the ECO adds no register.
+Traffic without table writes is unchanged, and so are the column fill, the idle latency of 5 cycles and the fence's latency. ``make eco2-views`` and ``make s1000-eco2-views`` write the same set of views as for ``sched`` into ``build/eco2/flow/views`` and ``build/s1000_eco2/flow/views``, by the same rule, one Liberty corner per session. Scan has 16 chains: 692 to 693 flops in ``sched_eco2`` (693 x 12, 692 x 3, 693, chain 0 first) and 693 to 694 in ``sched_1000_eco2`` (694 x 12, 693 x 3, 694).
 
 Compact block (release 1.4)
 ---------------------------
 
-Release 1.4 adds ``sched_compact``, the 800 MHz block in a smaller outline for the next tape-out's eight instances. Its function, ports, port budgets, modes, clock and reset are those of ``sched_eco2``: the same RTL (release 1.3's 800 MHz function), so requests behind held table writes and ``pm_idle`` after a write behave as described for the second ECO above, the column fill and the idle latency of 5 cycles stay, and the fence's latency stays. It is a new layout, not a drop-in: the top gives it a smaller slot and places it anew.
+Release 1.4 adds ``sched_compact``, the 800 MHz block in a smaller outline for the next tape-out's eight instances. Its function, ports, port budgets, modes, clock and reset are those of ``sched_eco2``: the same RTL, so requests behind held table writes and ``pm_idle`` after a write behave as described for the second ECO above, the column fill and the idle latency of 5 cycles stay, and the fence's latency stays. It is a new layout, not a drop-in: the top gives it a smaller slot and places it anew.
 
 Outline and supplies
 ~~~~~~~~~~~~~~~~~~~~
@@ -338,7 +338,7 @@ What the top changes
 - The top's grid meets the new M9 strap places.
 - The views are new: ``make compact-views`` writes the same set as for ``sched``, by the same rule and one Liberty corner per session, into ``build/compact/flow/views``. The views of release 1.4 are those that its release run 034 wrote, and their SDCs passed ``make compact-views_sdc_check`` there. The port budgets are those of ``sched`` and the SDCs are written the same way.
 - The clock tree is new, and the top balances the ``clk`` pins against the insertion below, measured by ``make compact-clock_report`` on the final layout with the SPEF of each corner, nominal arrivals without the derates.
-- Scan has 16 chains of 679 to 680 flops (679,680,680,680,679,680,680,680,679,680,680,680,679,679,679,680, chain 0 first), so test patterns are new.
+- Scan has 16 chains with the spare flip-flops in them (lengths under Spare cells below), so test patterns are new.
 
 .. list-table:: Clock insertion of the compact block
    :header-rows: 1
@@ -373,7 +373,7 @@ All sinks include the 212 clock gate copies and the 40 clock pins of the registe
 Spare cells and the metal-only ECO (release 1.5)
 ------------------------------------------------
 
-Release 1.5 lays the compact block out again with spare cells (``sched_compact``, Specification, Spare cells) before its base layers are released, and makes the next change of function on that database in the metal and via layers up to M5 alone (``sched_compact_meco``, Specification, Metal-only ECO). Release 1.4's compact layout is superseded before its base layers were used; it stays reproducible from commit 5bf7ac7.
+Release 1.5 lays the compact block out again with spare cells (``sched_compact``, Specification, Spare cells) before its base layers are released, and makes the next change of function on that database in the metal and via layers up to M5 alone (``sched_compact_meco``, Specification, Metal-only ECO). Release 1.4's compact layout is superseded before its base layers were used; it stays reproducible from commit 5bf7ac7. From release 1.6 both databases are laid out with the burst fix, the spare rule unchanged, and release 1.5's layouts stay reproducible from commit 37019e0.
 
 Which database has the change:
 
@@ -382,15 +382,23 @@ Which database has the change:
 
    * - Database
      - tRAS after a swap
-     - Masks against release 1.5's ``sched_compact``
-   * - ``sched_eco2``, ``sched_1000_eco2`` (release 1.3)
+     - Bursts across swaps
+     - Masks against ``sched_compact``
+   * - ``sched``, ``sched_eco``, ``sched_1000`` (releases 1.0 to 1.2)
      - the new table's (old rule)
+     - released counts
      - another layout
-   * - ``sched_compact`` (release 1.5, with spares)
+   * - ``sched_eco2``, ``sched_1000_eco2`` (release 1.6)
      - the new table's (old rule)
+     - the burst fix
+     - another layout
+   * - ``sched_compact`` (release 1.6, with spares)
+     - the new table's (old rule)
+     - the burst fix
      - the base
-   * - ``sched_compact_meco`` (release 1.5)
+   * - ``sched_compact_meco`` (release 1.6, not signed off)
      - at least the tRAS of the table of each bank's last ACT, and at least the active table's (Interface, tRAS across a swap)
+     - the burst fix
      - M1 to M5 and V1 to V4 only
 
 What changes at the pins after a swap, in ``sched_compact_meco`` only:
@@ -401,11 +409,11 @@ What changes at the pins after a swap, in ``sched_compact_meco`` only:
 The spare cells in the hand-off:
 
 - ``sched_compact`` holds 36 spare modules (1,980 cells: 144 scan flip-flops, 36 tie cells and 1,800 gates) placed fixed on a 17.28 um grid. Their gates are tied to their module's tie cell and their outputs are open; they draw leakage only. They are cells of the netlist and the GDS like every other cell.
-- The spare flip-flops are in the 16 scan chains: chains of 688 to 689 flops (688,689,689,689,688,689,689,689,688,689,689,689,688,688,688,689, chain 0 first), 11,018 flops in all, so test patterns are new for release 1.5's compact block. A used spare keeps its scan link, so ``sched_compact_meco`` has the same chains and lengths.
+- The spare flip-flops are in the 16 scan chains: chains of 701 to 702 flops (702 x 12, 701 x 3, 702, chain 0 first), 11,229 flops in all. A used spare keeps its scan link, so ``sched_compact_meco`` has the same chains and lengths.
 - Outline, pins, pin order, supply straps and the clock tree are release 1.4's rules, so the top's slot, routes and grid for the compact block do not change. The clock insertion moves (below), since the tree is new.
 - ``make compact-views`` and ``make meco-views`` write the hand-off views of the two databases into ``build/compact/flow/views`` and ``build/meco/views``, by the same rule as for ``sched``, one Liberty corner per session.
 
-.. list-table:: Clock insertion of the spare-cell layout (project's clock report, run 036)
+.. list-table:: Clock insertion of the spare-cell layout with the burst fix (project's clock report, run 039)
    :header-rows: 1
 
    * - Corner
@@ -415,22 +423,22 @@ The spare cells in the hand-off:
      - All sinks, max (ps)
      - Skew (ps)
    * - SS
-     - 191.1
-     - 237.6
-     - 161.8
-     - 237.6
-     - 75.8
+     - 186.3
+     - 230.7
+     - 158.0
+     - 230.7
+     - 72.6
    * - TT
-     - 150.6
-     - 184.6
-     - 128.5
-     - 184.6
+     - 145.7
+     - 180.5
+     - 124.4
+     - 180.5
      - 56.1
    * - FF
-     - 129.8
-     - 157.0
-     - 111.6
-     - 157.0
-     - 45.4
+     - 124.9
+     - 155.1
+     - 107.5
+     - 155.1
+     - 47.5
 
-The ECO leaves the tree as it is; its clock report reads the same figures within 0.3 ps (run 037). All sinks are 11,020 registers (144 of them spares), 220 clock gate copies and the 40 register-file clock pins.
+The ECO leaves the tree as it is; its clock report reads the same figures within 0.2 ps (run 039). All sinks are 11,231 registers (144 of them spares), 206 clock gate copies and the 40 register-file clock pins.

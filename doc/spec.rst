@@ -410,7 +410,7 @@ The grade's flow stitches its own 16 chains by location, 4 per slice, with the 1
 Second ECO: held table writes
 -----------------------------
 
-A write to a protected table waits in the decoder until every queue is empty, no burst is in flight and no mode change is in progress (Interface, Registers). The released databases let it go as soon as the last command ahead of it left its queue, because the fence's ``bursts_done`` lagged the picker by one cycle and had no tWR term. A write whose table stopped being protected during the wait (the active table swapped away by a re-time) also left before the queues had drained. Run 028 traces each case. The second ECO (``eco2``) brings both grades to the interface as a functional ECO on their released routed databases, which stay as they are.
+A write to a protected table waits in the decoder until every queue is empty, no burst is in flight and no mode change is in progress (Interface, Registers). Before the second ECO it left as soon as the last command ahead of it left its queue, because the fence's ``bursts_done`` lagged the picker by one cycle and had no tWR term, and a write whose table stopped being protected during the wait (the active table swapped away by a re-time) also left before the queues had drained (run 028). The second ECO (``eco2``) brings both grades to the interface.
 
 .. list-table:: Fence status after the second ECO
    :header-rows: 1
@@ -425,13 +425,13 @@ A write to a protected table waits in the decoder until every queue is empty, no
      - decoder empty and no burst in flight
      - ``pm_idle``
    * - ``old_live``
-     - set by a swap, cleared in idle once the channels are quiet and no write to the old table is held
+     - set by a swap, cleared in idle once no burst issued before the swap is in flight and no write to the old table is held
      - the decoder's table protection
    * - ``quiet``
      - unchanged (no channel busy or recovering)
-     - the drain, the refresh hold and ``old_live``
+     - the drain and the refresh hold
 
-A RD or WR counts from the cycle in which the picker selects it. Its queue credit keeps ``queues_empty`` at 0 in that cycle and the next, its command is on the DFI in the next, and from then on the picker's ``busy`` and ``recovery`` hold it: a read until its notice has been sent and its data has ended, a write until its data has ended plus the tWR under which it was issued (the picker loads its recovery count at the WR). The drain and the refresh hold already wait on ``quiet`` after their settling cycles, and case 5 of the held-write bench shows the drain correct, so they are unchanged. The fence's latency stays that of the released databases: on a block with no burst in flight, ``pm_ack`` rises 16 cycles after the cycle in which ``pm_req`` is first sampled 1 for a re-time, and 17 cycles after it for a drain (8 settling cycles, the swap and 4 update cycles).
+A RD or WR counts from the cycle in which the picker selects it. Its queue credit keeps ``queues_empty`` at 0 in that cycle and the next, its command is on the DFI in the next, and from then on the picker's ``busy`` and ``recovery`` hold it: a read until its notice has been sent and its data has ended, a write until its data has ended plus the tWR under which it was issued (see Bursts across swaps). The drain and the refresh hold wait on ``quiet`` after their settling cycles. The fence's latency: on a block with no burst in flight, ``pm_ack`` rises 16 cycles after the cycle in which ``pm_req`` is first sampled 1 for a re-time, and 17 cycles after it for a drain (8 settling cycles, the swap and 4 update cycles).
 
 At the ports:
 
@@ -441,38 +441,42 @@ At the ports:
 
 The RTL change is ``eco2/rtl.patch``. ``make`` applies it to copies of the ECO's sources and of the grade's (``build/eco2/src``, ``build/s1000_eco2/src``), after their own patches. The reference model gets the same rule through ``eco2/model.patch``, where each write also keeps its own tWR and a read counts until its data ends.
 
-The netlist patch and layout follow the first ECO's method, with these differences:
+From release 1.6 both levels are laid out again from their sources (``eco2/layout.mk``), each with the flow, settings and hooks of the layout whose place it takes: the frozen block's for ``sched_eco2`` and the grade's for ``sched_1000_eco2``. Each is signed off by its own configuration (``signoff/sched_eco2.toml``, ``signoff/sched_1000_eco2.toml``), which includes its grade's locked limits and holds die, pins, pin order and the M8 and M9 layers against that layout. Up to release 1.5 both were netlist patches on the routed databases of ``sched_eco`` and ``sched_1000``, whose rules stay in ``tools/eco2_route.mk`` outside the build.
 
-- The new cells and nets are named ``eco2_``, so that the ECO database's own ``eco_`` cells are left alone.
-- ``u_fence.idle`` is named for the patch, since its next state also needs an empty decoder, which random values never give. ``bursts_done`` and ``old_live`` differ under random values. A patch that finds no changed register fails.
-- The new cones read ``pm_req`` and ``pm_mode`` behind their input buffers, as the start layout's logic does.
-- Hold is repaired on the new nets as well, with the same cells and margin. No register is added, so no scan link changes and the chain lengths are those of each start.
+Bursts across swaps
+-------------------
 
-.. list-table:: Second ECO layouts
+From release 1.6 the levels built on the second ECO's sources (``sched_eco2``, ``sched_1000_eco2``, ``sched_compact`` and ``sched_compact_meco``) follow the bursts of each channel across swaps by the tables they were issued under (Interface, Mode changes and refresh hold). The RTL change is ``bursts/rtl.patch``, which ``make`` applies after the second ECO's patches on both grades. ``bursts/model.patch`` applies the swap holds after drains too in the reference model, which already kept each burst's own end. ``sched``, ``sched_eco`` and ``sched_1000`` keep the earlier counts (design review B1 to B3).
+
+Each picker keeps these counts:
+
+.. list-table::
    :header-rows: 1
 
-   * - Level
-     - Start
-     - Cells added
-     - Cells removed
-     - Nets rerouted (sign-off's count)
-   * - ``sched_eco2`` (800 MHz)
-     - release 1.1's ECO layout
-     - 105
-     - 4
-     - 257
-   * - ``sched_1000_eco2`` (1,000 MHz)
-     - release 1.2's grade layout
-     - 144
-     - 4
-     - 296
+   * - Register
+     - Loaded with
+     - Read by
+   * - ``rd_end``, ``wr_end``
+     - at a RD or WR on the DFI, RL + BL - 1 or WL + BL - 1 of the table in force, when that is later than what is left; they count down on below zero, to -512, so that a hold can start from an end that has passed
+     - ``busy``, the holds
+   * - ``recovery_left``
+     - at a WR, WL + BL - 1 + tWR of the table in force, when that is later than what is left
+     - ``recovery``, ``old_left``
+   * - ``rd_hold``, ``wr_hold``, ``pre_hold``
+     - at a swap, the later of what is left and the hold that the swap's terms give from the burst ends
+     - ``rd_ok_channel``, ``wr_ok_channel``, ``pre_ok_channel`` (ready at 0)
+   * - ``old_left``
+     - at a swap, the later of the read data and the write recovery left
+     - ``old_busy`` to the fence's ``old_live``
 
-Most added cells copy the decoder's table-write hold into the next state of ``old_live``, and they lie beside the decoder's credit registers, from which they read. The rest are the status terms of the four channels and lie between the channels and the fence. Each level is signed off by its own configuration (``signoff/sched_eco2.toml``, ``signoff/sched_1000_eco2.toml``), which includes its grade's locked limits and holds pins, pin order, outline, placement, clock tree and the M8 and M9 layers against its start, with the removed gates listed.
+The fence latches four terms one cycle before the update of a swap ends, -RL - 3 and -WL - 3 of the new table and the larger tWTR_L - 3 and tWR - 3 of the two tables, and pulses ``hold_load`` after it. Each channel copies both in the next cycle, registers the sums of its burst ends and the terms in the cycle of its copy, and starts each hold in the cycle after from the later of the sums (a RD takes the later of its data-start and write-to-read sums, a WR of its two data-start sums) and what the hold still counts. The sums are registered because the sum, the compare with a running hold and the choice missed the clock in one cycle by synthesis's estimate (design review B4). With the terms one lower than the bounds, each hold reaches 0 in the cycle in which the readiness register may take the command, so it issues one cycle after its bound, as before. ``old_busy`` is also 1 from the load until ``old_left`` is loaded, since the fence may be back in idle by then (B5). Both are in place before the first command after the swap can be readied.
+
+The fix costs 1,686 cells and 211 registers in synthesis (52,370 cells and 11,087 registers at 800 MHz against 50,684 and 10,876), about 425 cells in each picker. Traffic without swaps sees no change, and the directed mode-write and held-write benches give the same cycles as before it.
 
 Compact 800 MHz block
 ---------------------
 
-``sched_compact`` is release 1.3's 800 MHz function (the sources of ``sched_eco2``: the frozen RTL with the ECO's and the second ECO's patches) taken from synthesis to GDS again in a 2:1 outline at most 17,379 um2, 0.8 of the released 21,724 um2. It is a new layout, not an ECO: the top places it anew, so every pin keeps the edge and the order along that edge of the frozen layout, and only the places scale. The function, the ports, the clock, the modes, the scan chains and every target of the specification are those of ``sched``; only the die area goal is smaller.
+``sched_compact`` is the 800 MHz function of ``sched_eco2`` (its sources: the frozen RTL with the ECO's, the second ECO's and the burst fix's patches) taken from synthesis to GDS again in a 2:1 outline at most 17,379 um2, 0.8 of the released 21,724 um2. It is a new layout, not an ECO: the top places it anew, so every pin keeps the edge and the order along that edge of the frozen layout, and only the places scale. The function, the ports, the clock, the modes, the scan chains and every target of the specification are those of ``sched``; only the die area goal is smaller.
 
 Floorplan estimate
 ~~~~~~~~~~~~~~~~~~
@@ -576,13 +580,13 @@ Spare cells
 
 From release 1.5 the compact block carries spare cells, so that a later change of function can be made in the metal and via layers alone while the base layers stay as released. The spares are a rule of the block, set before any change is known, and not sized for one. The rule below is the second: the first (modules of 13 cells, below) was set first, and revised when the first change's cone, mapped onto it, missed setup (run 035).
 
-- Count: one module on each point of a grid of 17.28 by 17.28 um (320 sites by 64 rows) over the core, where the module fits in the rows without touching a macro, its halo, a pin channel or a tap. Of the 50 points, 14 fall on the macros, so 36 modules with 1,980 cells are placed, 3.9% of the 50,664 cells of the synthesis.
+- Count: one module on each point of a grid of 17.28 by 17.28 um (320 sites by 64 rows) over the core, where the module fits in the rows without touching a macro, its halo, a pin channel or a tap. Of the 50 points, 14 fall on the macros, so 36 modules with 1,980 cells are placed, 3.8% of the 52,350 cells of the synthesis.
 - Mix: the cell types of the block's control logic, all RVT as most of that logic is, in about the shares in which the block's own synthesis with these types uses them. Each module holds four scan flip-flops (SDFHx1) and a tie cell (TIELOx1) in one row, and fifty gates in the three rows above: 13 INVx1, 9 AO22x1 (a 2:1 mux with an inverter, since the library has no mux cell), 9 NOR2x1, 6 NAND2x1, 5 OAI21x1, 3 AOI22x1, 2 XNOR2x1, 2 BUFx2 and an HB1xp67 delay cell for hold repair. The 36 modules give 144 flip-flops and 1,800 gates.
 - Area: 6.138 um2 a module (four rows of 6.05 um at most), 221.0 um2 in all, or 1.7% of the 12,733 um2 placeable area. The uniform density that placement sees rises by the same 1.7 points.
 - Connection: every gate input and every flip-flop's D are tied to the module's tie cell, and gate outputs stay open. The flip-flops are clocked by the register tree from the first build, their SE is on ``scan_en`` and they are stitched into the 16 chains like every other register, so chain lengths do not change when a spare is used and a used spare keeps its scan link. The gates and the tie cells are dont_touch through every repair; the flip-flops are not, because a dont_touch sink stops the tree builder.
 - Placement: the modules are placed fixed at the first global placement, before the scan stitch, and never move. A change is mapped onto the free spares nearest to the cells it joins, and a spare more than 50 um (Manhattan) from that point is not taken. 16 modules (800 gates, 64 flip-flops) lie within 50 um of the middle of the core, and 4 at the fewest, at the south-west corner of the standard-cell area.
 
-The spare-cell layout (run 036) passes the compact block's whole sign-off: setup +169.6 ps at SS, hold +10.1 ps at FF, clock skew 75.8 ps at SS, drop 2.23%, tightest spot 89% at global route, 16 chains of 688 to 689 flops with the 144 spare flip-flops in them, and the frozen layout's pin order unchanged. Release 1.4's compact layout (run 033) is superseded before its base layers were used.
+The spare-cell layout with the burst fix (run 039) passes the compact block's whole sign-off: setup +146.6 ps at SS, hold +10.1 ps at FF, clock skew 72.6 ps at SS, drop 2.23%, 16 chains of 701 to 702 flops with the 144 spare flip-flops in them, and the frozen layout's pin order unchanged. The tightest spot at global route is 94%, over the 90% that run 032 set for its trials of the outline, and detailed routing ends with no violation. Release 1.4's compact layout (run 033) is superseded before its base layers were used.
 
 First rule and its revision. The first rule placed 82 modules of 13 cells on a 17.28 by 8.64 um grid (two flip-flops, a tie cell and ten gates: two INVx1 and one each of BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI21x1, XNOR2x1, AO22x1 and HB1xp67; 1,066 cells, 2.1%). The first change needs 25 flip-flops and about 180 gates, of them 35 AO22x1 and 51 INVx1 (run 035). With one AO22x1 in each module, an 8-bit select alone spans eight modules, so the cone spread over some 60 modules, a spare more than 50 um from its cells was needed, and each gate of a chain of 14 to 20 drove a wire across a module pitch: setup missed by 1,068 ps at SS. A grid twice as dense of the same modules (2,210 cells) still missed by 380 to 442 ps. The path reports show the time lost in wires between modules, not in gate drive: stronger cells of the same count gained little. So the revised rule keeps the cell types and the tie-off, and makes the modules large and their mix that of the block's logic, so that a chain of gates stays inside one module and the nearest spare of every type is within a few microns. Under it the same cone closes with setup +150 ps (run 035). The area doubles (1.1% to 1.7% of the placeable area) and the layout of the compact block was laid out again with it before its base layers were released (run 036).
 
@@ -623,9 +627,9 @@ Mapping onto spares
 
 The patched RTL is synthesized twice: once as every level is, for sign-off's equivalence, and once with the spare modules' cell types alone, beside the unpatched RTL synthesized the same way, so that registers whose next state the change leaves alone are told apart from those it reaches. ``scripts/spare_map.py`` then takes the cone of the changed registers' next states from the spare-type netlist, reuses every net of the routed database that computes the same function (found by simulation signatures; a net wired above M5 is not tapped, a copy below it or its complement serves), and maps the rest onto free spares:
 
-- 8 registers change (``timing.tras``) and 25 are added; the cone needs 182 gates and, where a net of the cone drives more than four pins, 19 spare buffers (the plan expected about 17 flip-flops and 60 gates: the count's compare and its two decrements, and the byte-wide selects, take the rest).
+- 8 registers change (``timing.tras``) and 25 are added; the cone needs 187 gates and, where a net of the cone drives more than four pins, 29 spare buffers, two levels of them for the one net that drives 19 pins (the plan expected about 17 flip-flops and 60 gates: the count's compare and its two decrements, and the byte-wide selects, take the rest).
 - Flip-flops go nearest to the changed registers and gates in the order of the cone, each onto the nearest free spare of its type; swaps between spares of one type then shorten the wire, weighted towards the cone's longest chains, and no spare is taken more than 50 um from the middle of the cells that it connects to. A type with no free spare within 50 um stops the mapping.
-- Result (run 037): 226 of the 1,940 free spares in 11 modules, the farthest 34.3 um and the mean 9.2 um from its cells, 3,519 um of estimated wire. ``build/meco/map/spares.log`` lists every spare used with its distance.
+- Result (run 039): 241 of the 1,940 free spares in 15 modules, the farthest 39.4 um and the mean 11.0 um from its cells, 4,580 um of estimated wire. ``build/meco/map/spares.log`` lists every spare used with its distance.
 
 The edits (``flow/meco.tcl``) connect the spares, move each changed register's D to the cone and leave the old cone's gates placed; no cell is added, removed or moved, and fillers stay.
 
@@ -637,25 +641,25 @@ By the method of the sign-off command's notes (design review M4): a scratch layo
 Results
 ~~~~~~~
 
-``sched_compact_meco`` passes its whole sign-off (run 037, 29 checks). Its ``frozen`` check against the spare-cell layout finds 0 changes in the base layers, pins, pin order, outline and clock tree and in M6 to M9 with V5 to V9; no cell is added, removed, resized or moved, and 249 nets are rerouted. Equivalence of the final netlist with the patched RTL's synthesis passes.
+``sched_compact_meco`` does not pass its whole sign-off on the spare-cell layout with the burst fix (run 039: 27 checks passed, ``slack`` and ``electrical`` failed). Its ``frozen`` check against that layout finds 0 changes in the base layers, pins, pin order, outline and clock tree and in M6 to M9 with V5 to V9; no cell is added, removed, resized or moved, 269 nets are rerouted, and equivalence of the final netlist with the patched RTL's synthesis passes. Setup at SS misses by 56.1 ps on 4 endpoints of the cone, whose worst path runs 16 spare gates deep from the table's mode register, and 8 spare-buffer inputs exceed the 320 ps slew limit: the cone now spreads over 15 modules, and its buffers, two in each module, come from up to 39 um away. A mapping that gave the 19-pin net buffers of a fan-out of 5 in one level missed by 102 ps. The miss stands in ``signoff/pending`` (design review B6). On release 1.5's spare-cell layout the same change passed with setup +170.1 ps (run 037).
 
-.. list-table:: Metal-only ECO (run 037)
+.. list-table:: Metal-only ECO (run 039)
    :header-rows: 1
 
    * - Figure
      - Value
    * - spares used
-     - 226 of 1,940 free (25 flip-flops, 182 gates and 19 buffers), in 11 of the 36 modules
+     - 241 of 1,940 free (25 flip-flops, 187 gates and 29 buffers), in 15 of the 36 modules
    * - farthest spare, mean distance
-     - 34.3 um, 9.2 um from the middle of the cells each connects to
+     - 39.4 um, 11.0 um from the middle of the cells each connects to
    * - nets rerouted
-     - 249 (48 of the start, 201 new), 0 routing violations
+     - 269, 0 routing violations
    * - masks that change
      - M1, V1, M2, V2, M3, V3, M4, V4, M5 (per-layer GDS compare, pass figure "metal and via layers up to M5")
    * - setup at SS, hold at FF
-     - +170.1 ps, +10.1 ps (the spare-cell layout: +169.6 ps, +10.1 ps)
+     - -56.1 ps, +10.3 ps (the spare-cell layout: +146.6 ps, +10.1 ps)
    * - clock insertion and skew at SS
-     - 237.6 ps, 75.7 ps
+     - 230.8 ps, 72.8 ps
    * - drop, column fill, idle latency
      - 2.23%, 96%, 5 cycles
 
