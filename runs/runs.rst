@@ -350,3 +350,35 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - sign-off's counts as in runs 027, 029, 030, 036 and 037
+   * - 039 ``sched_eco2`` laid out again with the burst fix, whole sign-off with ``--record``
+     - sign-off PASS, 29 checks
+     - +135.2
+     - 0
+     - +11.6
+     - 0
+     - 0 (routing passed)
+     - 58,110 cells placed (sign-off's count)
+   * - 039 ``sched_1000_eco2`` laid out again with the burst fix, whole sign-off with ``--record``
+     - sign-off PASS, 29 checks
+     - +44.1
+     - 0
+     - +10.3
+     - 0
+     - 0 (routing passed)
+     - 61,069 cells placed
+   * - 039 ``sched_compact`` laid out again with the burst fix, whole sign-off with ``--record``
+     - sign-off PASS, 29 checks
+     - +146.6
+     - 0
+     - +10.1
+     - 0
+     - 0 (routing passed)
+     - 9,090 (sign-off's count)
+   * - 039 ``sched_compact_meco`` on that layout, whole sign-off with ``--record``
+     - sign-off FAIL (slack, electrical), 27 checks passed; 269 nets rerouted, 0 cells added or moved
+     - -56.1
+     - -100.4
+     - +10.3
+     - 0
+     - 0 (routing passed)
+     - 9,090 (sign-off's count)
