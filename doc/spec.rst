@@ -539,9 +539,9 @@ Routability (design review C3) is the first risk: the same cells go into 25% les
 Results
 ~~~~~~~
 
-The layout of run 033 on this outline is signed off under ``signoff/sched_compact.toml`` (SIGNOFF PASS, 29 checks).
+The layout with spares and the burst fix (run 039) is signed off under ``signoff/sched_compact.toml`` (SIGNOFF PASS, 29 checks).
 
-.. list-table:: Compact block against the released 800 MHz block (runs 033 and 029)
+.. list-table:: Compact block against the 800 MHz block (run 039)
    :header-rows: 1
 
    * - Figure
@@ -550,30 +550,30 @@ The layout of run 033 on this outline is signed off under ``signoff/sched_compac
    * - die
      - 208.44 x 104.22 um, 21,724 um2
      - 186.30 x 93.15 um, 17,354 um2 (0.799 of it, goal at most 17,379)
-   * - standard-cell area, sign-off
-     - 8,686 um2
-     - 8,631 um2
+   * - cells placed, sign-off
+     - 58,110
+     - 60,033 (1,980 of them spares)
    * - setup at SS, hold at the worst corner
-     - +111.7 ps, +7.1 ps
-     - +157.3 ps, +10.9 ps
+     - +135.2 ps, +11.6 ps
+     - +146.6 ps, +10.1 ps
    * - tightest spot at global route
-     - 83% (frozen layout)
-     - 85%, no overflow
+     - 92%
+     - 94%, no overflow
    * - clock insertion at SS, skew at SS
-     - 229.6 ps, 70.2 ps
-     - 215.7 ps, 70.7 ps
+     - 232.5 ps, 66.9 ps
+     - 230.7 ps, 72.6 ps
    * - static drop, VDD
-     - 2.29%
+     - 2.30%
      - 2.23%
    * - SLVT share
-     - 2.5%
-     - 3.0%
+     - 2.2%
+     - 2.8%
 
 - Routability: run 032's trial of this outline passed its figures set before the run (no overflow, tightest spot 88%, setup +98.3 ps at global route), so the outline above was kept. The fullest windows lie over the queue macros, where the request nets and the register files' pin escapes share M5 to M7.
 - Pins: the frozen check of the sign-off finds the edge and order of all 366 signal pins unchanged against the frozen layout; 198 pins moved on from their scaled places by at most 0.34 um to keep two tracks from their neighbours.
 - Clock: in the shorter tree the register files' buffers, hung above the nearest leaf as released, clocked the register files 14 ps after the last register and left 0.7 ps of the skew limit. In this block they hang one level higher (design review C5).
 - Grid: the released grid is kept. The drop map's worst points are the register files' supply pins, 0.77 points under the limit, so no cut or strap was added (design review C4).
-- Hold: repaired at the clock tree and at global route with the released margin of 15 ps, 1,148 buffers (the frozen layout: 1,427).
+- Hold: repaired at the clock tree and at global route with the released margin of 15 ps.
 
 Spare cells
 ~~~~~~~~~~~
