@@ -140,4 +140,6 @@ Detailed routing ended with no violation on every layout. The global router's ti
 
 Own checks: clock report, floorplan and scan check, scan shift, four-state reset, SLVT share and the stand-alone SDC check passed on ``sched_eco2``, ``sched_compact`` and ``sched_compact_meco`` (whose clock report reads the compact block's figures within 0.2 ps), with the mask compare and its bad case on the metal-only ECO (9 layers differ, M1 to M5 and V1 to V4) and the compact floorplan's 2:1 bad case. On ``sched_1000_eco2`` all passed but the floorplan check of its floorplan: utilization 56.3% against the frozen outline's 54% within 2 points; its placed layout meets every target of the check (``signoff/pending``). The strict benches and their bad case, the swap bench and its bad case, the tRAS hold and form benches and their bad cases and the patched model's tests passed.
 
+CI (``bash .ci/run``) in a clean clone of commit 4630dbe, with ``env -i``, an empty ``HOME`` and only ``PATH`` kept, beside nothing else: ``42 passed, 0 failed`` in about 13 minutes, the longest steps the grade's function (300 s), the frozen function (240 s) and the early checks of the frozen block and the grade (179 s each).
+
 Not run: ``make signoff`` from a clean checkout, so the released layouts of ``sched``, ``sched_eco`` and ``sched_1000`` were rebuilt (their DEFs equal releases 1.1 and 1.2) but not signed off again, and no ``--release`` run was made on the four changed levels.
