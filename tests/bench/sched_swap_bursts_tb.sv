@@ -177,6 +177,11 @@ module sched_swap_bursts_tb;
   int config_accept = NONE;
   int next_row = 100;
 
+  // IDLE RULE
+  // With +idle_rule=data, case 1 checks pm_idle by the rule of the levels without the second
+  // ECO. Their idle status has no tWR term, so a write holds pm_idle at 0 until its data ends.
+  string idle_rule = "recovery";
+
   // CASE RESULTS
   int case_failures [4];
   string case_text [4];
@@ -244,6 +249,11 @@ module sched_swap_bursts_tb;
   function automatic int free_from(int id);
     if (request_write[id]) return data_start(id) + BL + request_twr[id];
     return data_start(id) + BL;
+  endfunction
+
+  function automatic int idle_from(int id);
+    if (idle_rule == "data" && case_now == 1) return data_start(id) + BL;
+    return free_from(id);
   endfunction
 
   // PORT MONITOR
@@ -735,10 +745,10 @@ module sched_swap_bursts_tb;
     end
     if (!request_write[id] && notice_seen[id] != request_issue[id] + request_latency[id])
       fail($sformatf("read %0d has its notice in cycle %0d, RD in %0d", id, notice_seen[id], request_issue[id]));
-    for (int at = request_accept[id] + 2; at < free_from(id); at++)
+    for (int at = request_accept[id] + 2; at < idle_from(id); at++)
       if (idle_at[at]) begin
         fail($sformatf("pm_idle is 1 in cycle %0d, request %0d accepted in %0d is in flight until %0d", at, id,
-                       request_accept[id], free_from(id)));
+                       request_accept[id], idle_from(id)));
         break;
       end
   endtask
@@ -776,6 +786,9 @@ module sched_swap_bursts_tb;
     int drain_ack;
     int recovered;
     int ack_bound;
+    int idle_bound;
+    string idle_cause;
+    string idle_note;
     int rise;
     int failures_before;
     name = $sformatf("WL %0d tWR %0d, %s", write_latency, recovery, drain ? "drain" : "no drain");
@@ -826,22 +839,33 @@ module sched_swap_bursts_tb;
     if (drain && drain_ack < ack_bound)
       fail($sformatf("%s: pm_ack of the drain in cycle %0d, before %0d (first WR in flight until %0d)", name,
                      drain_ack, ack_bound, recovered));
-    if (rise != NONE && rise < recovered)
-      fail($sformatf("%s: pm_idle is 1 from cycle %0d, first WR in flight until %0d", name, rise, recovered));
-    if (!drain && (rise == NONE || rise > recovered + IDLE_RISE))
-      fail($sformatf("%s: pm_idle rises in cycle %0d, not within %0d cycles of %0d", name, rise, IDLE_RISE, recovered));
+
+    // pm_idle bound
+    idle_bound = recovered;
+    idle_cause = "first WR in flight";
+    idle_note = "";
+    if (idle_rule == "data") begin
+      idle_bound = larger(idle_from(first), idle_from(second));
+      idle_cause = "WR data in flight";
+      idle_note = ", data end";
+    end
+    if (rise != NONE && rise < idle_bound)
+      fail($sformatf("%s: pm_idle is 1 from cycle %0d, %s until %0d", name, rise, idle_cause, idle_bound));
+    if (!drain && (rise == NONE || rise > idle_bound + IDLE_RISE))
+      fail($sformatf("%s: pm_idle rises in cycle %0d, not within %0d cycles of %0d", name, rise, IDLE_RISE,
+                     idle_bound));
 
     $display("recovery, %s: WR T=%0d, data T+%0d, in flight to T+%0d; re-time pm_req T+%0d, pm_ack T+%0d; second WR T+%0d, in flight to T+%0d%s; pm_idle from %s (0 until T+%0d)",
              name, write_cycle, request_latency[first], recovered - write_cycle, retime_start - write_cycle,
              retime_ack - write_cycle, request_issue[second] - write_cycle, free_from(second) - write_cycle,
              drain ? $sformatf("; drain pm_req %s, pm_ack %s (bound T+%0d)", relative(drain_start, write_cycle),
                                relative(drain_ack, write_cycle), ack_bound - write_cycle) : "",
-             relative(rise, write_cycle), recovered - write_cycle);
+             relative(rise, write_cycle), idle_bound - write_cycle);
     add_text(1, drain ? $sformatf("WL %0d tWR %0d drain pm_ack %s (from T+%0d)", write_latency, recovery,
                                   relative(drain_ack, write_cycle), ack_bound - write_cycle)
-                      : $sformatf("WL %0d tWR %0d pm_idle from %s (from T+%0d to T+%0d)", write_latency, recovery,
-                                  relative(rise, write_cycle), recovered - write_cycle,
-                                  recovered + IDLE_RISE - write_cycle));
+                      : $sformatf("WL %0d tWR %0d pm_idle from %s (from T+%0d to T+%0d%s)", write_latency, recovery,
+                                  relative(rise, write_cycle), idle_bound - write_cycle,
+                                  idle_bound + IDLE_RISE - write_cycle, idle_note));
     if (failures != failures_before) $display("recovery, %s: %0d failures", name, failures - failures_before);
 
     return_home();
@@ -1059,6 +1083,9 @@ module sched_swap_bursts_tb;
 
   // SEQUENCE
   initial begin
+    void'($value$plusargs("idle_rule=%s", idle_rule));
+    if (idle_rule != "recovery" && idle_rule != "data")
+      fail($sformatf("bench error, +idle_rule=%s is neither recovery nor data", idle_rule));
     wait_cycles(70);
     rst_n = 1'b1;
     wait_cycles(90);
