@@ -13,7 +13,7 @@ all: place
 # patterns differ.
 FROZEN_CHAINS := 679,679,679,680,679,679,679,680,679,679,679,680,678,679,679,679
 ECO_CHAINS := 680,680,679,680,679,679,679,680,680,679,679,680,683,679,679,679
-S1000_CHAINS := 680,681,681,681,680,681,681,681,680,681,681,681,680,680,680,681
+S1000_CHAINS := 694,694,694,694,694,694,694,694,694,694,694,694,693,693,693,694
 COMPACT_CHAINS := 702,702,702,702,702,702,702,702,702,702,702,702,701,701,701,702
 ECO2_CHAINS := 693,693,693,693,693,693,693,693,693,693,693,693,692,692,692,693
 S1000_ECO2_CHAINS := 694,694,694,694,694,694,694,694,694,694,694,694,693,693,693,694
@@ -74,8 +74,8 @@ ci:
 # Rebuilds the frozen layout, the ECO on it, the 1,000 MHz grade, the second ECO's two
 # layouts, the compact block and the metal-only ECO on it, with the hand-off views of
 # each, runs the whole sign-off of each, then the project's own checks on each final
-# netlist, and compares the frozen and ECO layouts with release 1.1 and the grade's with
-# release 1.2. Every step runs, and the target fails if any of them did.
+# netlist, and compares the frozen and ECO layouts with release 1.1. Every step runs, and
+# the target fails if any of them did.
 SIGNOFF_ECO_CONFIG := signoff/sched_eco.toml
 OWN_CHECKS = clock_report clock_report_bad check_floorplan check_floorplan_bad \
 	scan_shift scan_shift_bad xprop xprop_bad slvt_share slvt_share_bad views_sdc_check views_sdc_check_bad \
@@ -147,12 +147,12 @@ signoff: final views s1000-final s1000-views eco2 s1000-eco2 eco2-views s1000-ec
 
 # LAYOUT DIGESTS
 # SHA-256 of each design's DEF, and of its GDS with the write times zeroed. The frozen
-# and ECO layouts must equal release 1.1's and the grade's release 1.2's, since nothing
-# that came later changes what their builds read. The others are printed: the second
-# ECO's, the compact block's and the metal-only ECO's layouts of releases 1.3 to 1.5 are
+# and ECO layouts must equal release 1.1's, since nothing that came later changes what
+# their builds read. The others are printed: the grade's layout of release 1.2 and the
+# second ECO's, the compact block's and the metal-only ECO's of releases 1.3 to 1.5 are
 # superseded by those laid out with the burst fix.
 RELEASE_DIGESTS = runs/release-1.1.sha256
-RELEASED = runs/release-1.1.sha256 runs/release-1.2.sha256
+RELEASED = runs/release-1.1.sha256
 LAYOUTS = build/flow/final/sched.def build/flow/final/sched.gds build/eco/final/sched.def build/eco/final/sched.gds \
 	$(S1000_OUT)/flow/final/sched.def $(S1000_OUT)/flow/final/sched.gds \
 	$(ECO2_FINAL)/sched.def $(ECO2_FINAL)/sched.gds $(S1000_ECO2_FINAL)/sched.def $(S1000_ECO2_FINAL)/sched.gds \

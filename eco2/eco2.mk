@@ -1,6 +1,7 @@
 # SECOND ECO SOURCES
-# The ECO's and the 1,000 MHz grade's patched copies are copied again and get the
-# second ECO's patches on top, so that every released source still builds unchanged.
+# The ECO's and the 1,000 MHz grade's patched copies are copied again and get the second
+# ECO's patches on top, so that every released source still builds unchanged. The grade's
+# copy is taken without its burst fix, which bursts/rtl.patch brings here.
 # The grade's lockstep bench gets the 800 MHz copy's changed modules as its reference.
 ECO2_OUT ?= build/eco2
 ECO2_SRC = $(ECO2_OUT)/src
@@ -27,7 +28,7 @@ $(S1000_ECO2_OUT)/stamps/src: $(S1000_OUT)/stamps/src $(ECO2_OUT)/stamps/src $(E
 
 $(S1000_ECO2_OUT)/design.json: $(S1000_ECO2_OUT)/stamps/src $(S1000_OUT)/design.json $(ECO2_OUT)/design.json
 	rm -rf $(S1000_ECO2_SRC) && mkdir -p $(S1000_ECO2_SRC)
-	cp -r $(S1000_SRC)/rtl $(S1000_SRC)/tb $(S1000_SRC)/model $(S1000_SRC)/tests $(S1000_SRC)/design.json $(S1000_ECO2_SRC)/
+	cp -r $(S1000_BASE)/rtl $(S1000_BASE)/tb $(S1000_BASE)/model $(S1000_BASE)/tests $(S1000_BASE)/design.json $(S1000_ECO2_SRC)/
 	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(S1000_ECO2_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/speed_design.py $(S1000_ECO2_SRC)/design.json $@ --prefix $(S1000_ECO2_SRC) --period 1.0 \
 		--config flow/config_1000.mk --sdc constraints/sched_1000_func.sdc

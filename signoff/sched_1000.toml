@@ -67,8 +67,15 @@ top = "sched_mode_write_tb"
 files = ["tests/bench/sched_mode_write_tb.sv", "$grade/src/rtl/sim/fakeregfile_32x46.v", "$grade/src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
 plusargs = ["+lead=1", "+lead=0"]
 
-# The grade against the ECO's RTL, cycle for cycle at every port, under random traffic
-# with refills from the SRAMs, table writes, mode changes and a reset.
+# The bench of bursts followed across swaps. The grade has no second ECO, so its pm_idle
+# waits for the end of each write's data, not for its recovery.
+[[extra_bench]]
+top = "sched_swap_bursts_tb"
+files = ["tests/bench/sched_swap_bursts_tb.sv", "$grade/src/rtl/sim/fakeregfile_32x46.v", "$grade/src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]
+plusargs = ["+idle_rule=data"]
+
+# The grade against the ECO's RTL with the burst fix, cycle for cycle at every port,
+# under random traffic with refills from the SRAMs, table writes, mode changes and a reset.
 [[extra_bench]]
 top = "sched_lockstep_tb"
 files = ["tests/bench/sched_lockstep_tb.sv", "$grade/reference/eco_sched.sv", "$grade/reference/eco_sched_channel.sv", "$grade/reference/eco_sched_decode.sv", "$grade/reference/eco_sched_picker.sv", "$grade/reference/eco_sched_queue.sv", "$grade/src/rtl/sim/fakeregfile_32x46.v", "$grade/src/rtl/sim/ICGx4_ASAP7_75t_SL.v"]

@@ -1,11 +1,15 @@
 # SPEED GRADE SOURCES
 # The 1,000 MHz grade starts from the ECO's patched copy and adds its own patches on a
-# copy of that, so that neither the frozen RTL nor the ECO's copy changes. The lockstep
-# bench gets the ECO's changed modules under names of their own as its reference.
+# copy of that, so that neither the frozen RTL nor the ECO's copy changes. The copy with
+# the speed patch alone is the base of the grade's second ECO. The level's own copy adds
+# the burst fix, and the lockstep bench gets the ECO's changed modules with the same fix,
+# under names of their own, as its reference.
 S1000_OUT ?= build/s1000
+S1000_BASE = $(S1000_OUT)/base
 S1000_SRC = $(S1000_OUT)/src
 S1000_PATCHES = $(wildcard speed/rtl.patch)
-S1000_INPUTS = $(ECO_OUT)/stamps/src $(S1000_PATCHES) scripts/speed_design.py tests/bench/rename_reference.py
+S1000_FIX_PATCHES = bursts/grade.patch bursts/model.patch
+S1000_INPUTS = $(ECO_OUT)/stamps/src $(S1000_PATCHES) $(S1000_FIX_PATCHES) scripts/speed_design.py tests/bench/rename_reference.py
 
 .PHONY: s1000-src
 
@@ -13,13 +17,17 @@ $(S1000_OUT)/stamps/src: $(S1000_INPUTS) FORCE
 	$(stamp)
 
 $(S1000_OUT)/design.json: $(S1000_OUT)/stamps/src $(ECO_OUT)/design.json
-	rm -rf $(S1000_SRC) && mkdir -p $(S1000_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/design.json $(S1000_SRC)/
-	for patch in $(S1000_PATCHES); do patch -p1 -s -d $(S1000_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	rm -rf $(S1000_BASE) $(S1000_SRC) $(S1000_OUT)/reference_src && mkdir -p $(S1000_BASE) $(S1000_OUT)/reference_src
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/design.json $(S1000_BASE)/
+	for patch in $(S1000_PATCHES); do patch -p1 -s -d $(S1000_BASE) --no-backup-if-mismatch < $$patch || exit 1; done
+	cp -r $(S1000_BASE) $(S1000_SRC)
+	for patch in $(S1000_FIX_PATCHES); do patch -p1 -s -d $(S1000_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/speed_design.py $(S1000_SRC)/design.json $@ --prefix $(S1000_SRC) --period 1.0 \
 		--config flow/config_1000.mk --sdc constraints/sched_1000_func.sdc
+	cp -r $(ECO_SRC)/rtl $(S1000_OUT)/reference_src/
+	patch -p1 -s -d $(S1000_OUT)/reference_src --no-backup-if-mismatch < bursts/grade.patch
 	rm -rf $(S1000_OUT)/reference
-	python3 tests/bench/rename_reference.py $(ECO_SRC)/rtl $(S1000_OUT)/reference
+	python3 tests/bench/rename_reference.py $(S1000_OUT)/reference_src/rtl $(S1000_OUT)/reference
 
 s1000-src: $(S1000_OUT)/design.json
 
