@@ -269,16 +269,18 @@ $(FINAL_IMAGE): $(FINAL)/sched.def flow/image.tcl
 final_image: $(FINAL_IMAGE)
 
 # FLOORPLAN CHECK
-# Passes only on exit 0 and the script's closing line.
+# Passes only on exit 0 and the script's closing line, for the floorplan and for the placed
+# design. Both stages run, so that a miss at the floorplan still shows the placed findings.
 CHECK_FLOORPLAN = FLOW_CONFIG="$(CHECK_FLOW_CONFIG)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD_VIEWER) -exit scripts/check_floorplan.tcl
 
 check_floorplan: $(FLOW_OUT)/floorplan.def $(FLOW_OUT)/place.def
 	CHECK_DEF=$(FLOW_OUT)/floorplan.def CHECK_STAGE=floorplan $(CHECK_FLOORPLAN) > $(FLOW_OUT)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E "^(ok|FAIL|check_floorplan):" $(FLOW_OUT)/check_floorplan.log; \
-		test $$status -eq 0 && grep -q "meets the targets" $(FLOW_OUT)/check_floorplan.log
+		test $$status -eq 0 && grep -q "meets the targets" $(FLOW_OUT)/check_floorplan.log; floorplan=$$?; \
 	CHECK_DEF=$(FLOW_OUT)/place.def CHECK_STAGE=placed CHECK_CHAINS=$(FLOW_CHAINS) $(CHECK_FLOORPLAN) > $(FLOW_OUT)/check_placed.log 2>&1; \
 		status=$$?; grep -E "^(ok|FAIL|check_floorplan):" $(FLOW_OUT)/check_placed.log; \
-		test $$status -eq 0 && grep -q "meets the targets" $(FLOW_OUT)/check_placed.log
+		test $$status -eq 0 && grep -q "meets the targets" $(FLOW_OUT)/check_placed.log; placed=$$?; \
+	test $$floorplan -eq 0 && test $$placed -eq 0
 
 # The committed case has one queue macro turned R180; the check must refuse it for that.
 check_floorplan_bad:
