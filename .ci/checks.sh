@@ -67,7 +67,7 @@ layout_lane() {
 # RTL and the patched model; the second ECO's new RTLs with the locked, strict directed
 # and lockstep benches, the strict benches passing on them and refusing the three
 # released RTLs, the swap bench passing on the RTLs with the burst fix and refusing the
-# frozen, ECO and grade RTLs, and the patched model; the metal-only ECO's RTL with the locked bench
+# frozen and ECO RTLs and the grade's without it, and the patched model; the metal-only ECO's RTL with the locked bench
 # and its patch, the second ECO's strict benches and the tRAS hold bench with +strict,
 # the hold bench's refusal of release 1.4's RTL, the form bench of the registered hold
 # and its bad case, and the patched model.

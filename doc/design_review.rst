@@ -438,7 +438,7 @@ These cases were found by the ECO's mapping and the flow's timing reports.
 Found in the fence and the pickers after release 1.5
 ----------------------------------------------------
 
-These cases were found in the RTL of ``sched_compact_meco`` and ``sched_1000_eco2`` and are the same in every level, since the causes are in the units that all levels share. The fix is in the levels built on the second ECO (Specification, Bursts across swaps). ``sched``, ``sched_eco`` and ``sched_1000`` keep the three faults.
+These cases were found in the RTL of ``sched_compact_meco`` and ``sched_1000_eco2`` and are the same in every level, since the causes are in the units that all levels share. The fix is in ``sched_1000`` and in the levels built on the second ECO (Specification, Bursts across swaps). ``sched`` and ``sched_eco`` keep the three faults, since the frozen design's RTL stays as it is and the ECO's budget cannot carry the fix.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +453,7 @@ These cases were found in the RTL of ``sched_compact_meco`` and ``sched_1000_eco
      - PAM3 normal with WL 24 and tWR 30, a WR in T, a re-time to NRZ normal from T+1 with a WR to another bank group of the channel accepted in it and issued in T+22 under NRZ's WL 8 and tWR 10, then a drain: each new RD or WR reloaded the channel's burst and recovery counts from the table in force, so the drain acknowledged in T+53, inside the first write's recovery to T+58, and ``pm_idle`` rose in T+46.
      - serious
      - Each channel keeps the later of what is left and the new command's end, for its read data, its write data and its write recovery.
-     - Case 1 of ``sched_swap_bursts_tb`` (``pm_ack`` in T+67, ``pm_idle`` from T+58 on the fixed RTL; also with WL 60 and tWR 100)
+     - Case 1 of ``sched_swap_bursts_tb`` (``pm_ack`` in T+67, ``pm_idle`` from T+58 on the fixed RTL, from the data's end in T+34 on ``sched_1000`` with ``+idle_rule=data``, since that level has no second ECO; also with WL 60 and tWR 100)
    * - B2
      - A WR under PAM3 normal with WL 30, then two re-times: the second swap counted the write's end with NRZ's WL and replaced the first swap's holds, so a RD came 8 cycles after the write's data end against the larger tWTR_L of 20, and a miss's PRE 9 cycles after it against the tWR hold of 12. With a drain after the re-time the RD came 21 cycles inside the hold.
      - serious
@@ -462,7 +462,7 @@ These cases were found in the RTL of ``sched_compact_meco`` and ``sched_1000_eco
    * - B3
      - The table that the last swap left stayed protected until no channel was busy or recovering, so under steady traffic a write to it, 30 cycles after every burst from before the swap had ended, waited until every queue drained, and the read behind it had its first command 29 to 170 cycles late.
      - minor
-     - The left table stays protected while a burst issued before the swap is in flight on some channel, and while a write to it is held (E5).
+     - The left table stays protected while a burst issued before the swap is in flight on some channel, and, in the levels with the second ECO, while a write to it is held (E5).
      - Case 3 of ``sched_swap_bursts_tb`` (the write passes in its 3 decoder cycles, the read behind it issues in W+8)
    * - B4
      - The holds started in the cycle after the fence's load, from a sum, a compare and a choice in one cycle: synthesis put the longest path of the 800 MHz block from a burst end to a hold, 6 ps short of the clock by its estimate, and the 1,000 MHz grade further.

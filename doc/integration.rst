@@ -26,7 +26,7 @@ Mode changes
 The power manager raises ``pm_req`` with ``pm_mode`` stable and waits for ``pm_ack``. While ``pm_ack`` is 1 the block issues nothing, and the power manager switches the device and the PHY to the new state. It then lowers ``pm_req``, and issue resumes four cycles later against the new table.
 Configuration writes to the active table are held by the block until it is idle, so they are best written during initialization or to the inactive tables ahead of a change.
 
-From release 1.6, ``sched_eco2``, ``sched_1000_eco2``, ``sched_compact`` and ``sched_compact_meco`` follow the bursts of each channel across swaps. Each burst stays in flight until its end under the table it was issued with, and the holds after every swap, a drain included, count from the last bursts that each channel issued before it (Interface, Mode changes and refresh hold). A write to the table that a swap left is then held only while bursts from before that swap are in flight. ``sched``, ``sched_eco`` and ``sched_1000`` keep their released behaviour, which the same section describes.
+From release 1.6, ``sched_1000``, ``sched_eco2``, ``sched_1000_eco2``, ``sched_compact`` and ``sched_compact_meco`` follow the bursts of each channel across swaps. Each burst stays in flight until its end under the table it was issued with, and the holds after every swap, a drain included, count from the last bursts that each channel issued before it (Interface, Mode changes and refresh hold). A write to the table that a swap left is then held only while bursts from before that swap are in flight. ``sched`` and ``sched_eco`` keep their released behaviour, which the same section describes.
 
 Refresh
 -------
@@ -232,13 +232,13 @@ The minimum delays of 0 ps are hold budgets that the top must meet. The block's 
 
 ``sched_1000`` drops into the same eight places as ``sched``. Its ports, die, pin shapes, pin order and M9 supply straps are those of the frozen design, and its interface is the same in every cycle. The top needs its own timing views, clock figures and test patterns for it, and runs its clock at 1.0 ns.
 
-- Views: ``make s1000-views`` writes the same set as for ``sched`` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at three corners, stand-alone func and shift SDC) into ``build/s1000/flow/views``, by the same rule. The func SDC has the clock at 1,000 ps and ``rst_n`` bounded by 1,000 ps. The shift SDC is the frozen design's. The grade's views change with run 026's layout, and their SDCs passed ``make s1000-views_sdc_check`` on it. The views of release 1.2 are those that the release run 027 wrote from a clean checkout of commit fe97aa5.
+- Views: ``make s1000-views`` writes the same set as for ``sched`` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at three corners, stand-alone func and shift SDC) into ``build/s1000/flow/views``, by the same rule. The func SDC has the clock at 1,000 ps and ``rst_n`` bounded by 1,000 ps. The shift SDC is the frozen design's. From release 1.6 the grade is laid out again with the burst fix, so its views change with run 040's layout, and their SDCs passed ``make s1000-views_sdc_check`` on it. The views of release 1.2 are those that the release run 027 wrote from a clean checkout of commit fe97aa5.
 - Port budgets: the same figures in ps as for ``sched`` (Port budgets above), counted from the mean clock arrival of the grade's registers. The top must meet them at 1.0 ns, so its own share of each path does not change.
-- Power: 166.9 mW on the sustained workload at 1.0 ns, against 133.8 mW for ``sched`` at 1.25 ns (sign-off's estimate, with activity from a run without cell delays; each register file counts its Liberty power of 5.5 mW plus the limits' 1.875 mW). The static drop is 2.06% on VDD and 2.16% on VSS, within the block's 3% and below the 2.29% of ``sched`` (run 026), so the top's share budgeted for ``sched`` covers the grade.
+- Power: 167.5 mW on the sustained workload at 1.0 ns, against 133.8 mW for ``sched`` at 1.25 ns (sign-off's estimate, with activity from a run without cell delays; each register file counts its Liberty power of 5.5 mW plus the limits' 1.875 mW). The static drop is 2.08% on VDD and 2.16% on VSS, within the block's 3% and below the 2.29% of ``sched`` (run 040), so the top's share budgeted for ``sched`` covers the grade.
 - Grid: the supply pins and the M8 and M9 straps are the frozen design's. Inside, the grade adds M6 straps and M7 straps along the M9 straps (Specification, 1,000 MHz speed grade); they lie below M8 and change nothing that the top connects to.
-- Scan: 16 chains of 680 and 681 flip-flops (chains 0, 4, 8, 12, 13 and 14 have 680), 10,890 in all, with the same ports and the same quiet outputs while ``scan_en`` is 1.
+- Scan: 16 chains of 693 and 694 flip-flops (694 x 12, 693 x 3, 694, chain 0 first), 11,101 in all, with the same ports and the same quiet outputs while ``scan_en`` is 1.
 
-The top balances the grade's ``clk`` pins against the insertion delay below, measured by ``make s1000-clock_report`` on the grade's final layout (run 026), nominal and without the derates of the SDC.
+The top balances the grade's ``clk`` pins against the insertion delay below, measured by ``make s1000-clock_report`` on the grade's final layout (run 040), nominal and without the derates of the SDC.
 
 .. list-table::
    :header-rows: 1
@@ -250,23 +250,23 @@ The top balances the grade's ``clk`` pins against the insertion delay below, mea
      - All sinks, max (ps)
      - Skew (ps)
    * - SS
-     - 190.8
-     - 222.3
-     - 163.0
-     - 222.3
-     - 59.3
+     - 196.6
+     - 232.6
+     - 162.3
+     - 238.8
+     - 76.5
    * - TT
-     - 150.6
-     - 174.3
-     - 129.5
-     - 175.3
-     - 45.8
-   * - FF
+     - 154.9
+     - 181.4
      - 129.7
-     - 150.1
-     - 112.6
-     - 150.7
-     - 38.2
+     - 187.2
+     - 57.5
+   * - FF
+     - 133.3
+     - 156.4
+     - 112.8
+     - 160.4
+     - 47.6
 
 All sinks include the 232 clock gates and the 40 clock pins of the register-file macros besides the 10,892 registers. The latest sink at every corner is the write clock of a queue macro in channel 0.
 
@@ -368,7 +368,7 @@ What the top changes
      - 143.2
      - 43.4
 
-All sinks include the 212 clock gate copies and the 40 clock pins of the register-file macros besides the 10,876 registers. The latest sink at every corner is a register of a queue in channel 1, and the earliest a clock gate copy in a queue of channel 2.
+All sinks include the 236 clock gate copies and the 40 clock pins of the register-file macros besides the 11,103 registers. The latest sink at every corner is the write clock of a queue register file in channel 0, and the earliest sinks are clock gate copies.
 
 Spare cells and the metal-only ECO (release 1.5)
 ------------------------------------------------
@@ -384,9 +384,13 @@ Which database has the change:
      - tRAS after a swap
      - Bursts across swaps
      - Masks against ``sched_compact``
-   * - ``sched``, ``sched_eco``, ``sched_1000`` (releases 1.0 to 1.2)
+   * - ``sched``, ``sched_eco`` (releases 1.0 and 1.1)
      - the new table's (old rule)
      - released counts
+     - another layout
+   * - ``sched_1000`` (release 1.6)
+     - the new table's (old rule)
+     - the burst fix
      - another layout
    * - ``sched_eco2``, ``sched_1000_eco2`` (release 1.6)
      - the new table's (old rule)

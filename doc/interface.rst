@@ -484,7 +484,7 @@ Each of these holds releases one cycle after its bound. At a later swap, a hold 
 Every rule of Timing rules also applies across a swap with the new table's values, so a RD after a swap also keeps the new table's WR-to-RD distance from a write issued before it.
 In ``sched_compact_meco`` (release 1.5) a PRE to a bank is also at least the tRAS of the table in force when that bank's last ACT issued, and at least the active table's tRAS (see tRAS across a swap).
 
-From release 1.6, ``sched_eco2``, ``sched_1000_eco2``, ``sched_compact`` and ``sched_compact_meco`` follow the bursts of each channel across swaps as above. ``sched``, ``sched_eco`` and ``sched_1000`` stay as released and differ in three points. Each new RD or WR restarts its channel's count of the burst in flight with the table in force. Each swap counts the end of the last write burst with the WL of the table that the swap leaves, and replaces the holds of an earlier swap. The table that the last swap left stays protected (see Registers) until no channel is busy or recovering.
+From release 1.6, ``sched_1000``, ``sched_eco2``, ``sched_1000_eco2``, ``sched_compact`` and ``sched_compact_meco`` follow the bursts of each channel across swaps as above. ``sched_1000`` has no second ECO, so its ``pm_idle`` waits only for the end of each burst's data, without a write's tWR, and its table writes are held by the rule from before that ECO (Specification, Second ECO: held table writes). ``sched`` and ``sched_eco`` stay as released and differ in three points. Each new RD or WR restarts its channel's count of the burst in flight with the table in force. Each swap counts the end of the last write burst with the WL of the table that the swap leaves, and replaces the holds of an earlier swap. The table that the last swap left stays protected (see Registers) until no channel is busy or recovering.
 
 After a refresh hold every bank is closed, so each bank's next command is an ACT, no earlier than tRP after its PRE.
 

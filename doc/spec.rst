@@ -297,14 +297,14 @@ The ECO has its own sign-off configuration, ``signoff/sched_eco.toml``, with the
 1,000 MHz speed grade
 ---------------------
 
-``sched_1000`` is a faster grade of the block for the faster device bin, at a 1.0 ns clock. It has the ECO database's function, the write-to-read fix included, and the frozen design's ports, die, pins, pin order and M8 and M9 supply straps with their cuts, so it takes the places of the 800 MHz block at the top. Macros, placement, the grid below M8 and the clock tree are its own. It is signed off by ``signoff/sched_1000.toml`` with its locked limits, and built by ``make s1000-final`` into ``build/s1000``.
+``sched_1000`` is a faster grade of the block for the faster device bin, at a 1.0 ns clock. It has the ECO database's function, the write-to-read fix included, with the burst fix (see Bursts across swaps), and the frozen design's ports, die, pins, pin order and M8 and M9 supply straps with their cuts, so it takes the places of the 800 MHz block at the top. Macros, placement, the grid below M8 and the clock tree are its own. It is signed off by ``signoff/sched_1000.toml`` with its locked limits, and built by ``make s1000-final`` into ``build/s1000``.
 
-The frozen design and the ECO still rebuild unchanged. The grade's RTL is ``speed/rtl.patch``, applied to a copy of the ECO's patched sources under ``build/s1000/src``. Its func constraints are ``constraints/sched_1000_func.sdc``, and its flow settings ``flow/config_1000.mk`` add to the frozen ones. ``make signoff`` compares the frozen and ECO layouts with release 1.1's digests and fails on a difference.
+The frozen design and the ECO still rebuild unchanged. The grade's RTL is ``speed/rtl.patch``, applied to a copy of the ECO's patched sources under ``build/s1000/base``, with ``bursts/grade.patch`` and ``bursts/model.patch`` on a copy of that under ``build/s1000/src``. Its func constraints are ``constraints/sched_1000_func.sdc``, and its flow settings ``flow/config_1000.mk`` add to the frozen ones. ``make signoff`` compares the frozen and ECO layouts with release 1.1's digests and fails on a difference.
 
 Cycle-exact function
 ~~~~~~~~~~~~~~~~~~~~
 
-The grade issues the same commands, notices and handshakes as the ECO database in every cycle, from any reset. The request path stays exactly 5 register stages (accept in cycle A, first command in A + 5 on an idle channel), readiness keeps its one-cycle lag, the picker loop stays one cycle and the window depth stays 3. A register on ``pm_mode`` is not allowed, since the tables load the active mode from the pin in the first cycle after reset and the configuration hold compares it in the first cycle of ``pm_req``. The RTL changes below only restructure logic, and the one added register per queue holds a value that the ECO computes from its FIFO count in the same cycle.
+The grade issues the same commands, notices and handshakes as the ECO database with the burst fix in every cycle, from any reset. That RTL, the ECO's patched sources with ``bursts/grade.patch``, is the lockstep bench's reference. The request path stays exactly 5 register stages (accept in cycle A, first command in A + 5 on an idle channel), readiness keeps its one-cycle lag, the picker loop stays one cycle and the window depth stays 3. A register on ``pm_mode`` is not allowed, since the tables load the active mode from the pin in the first cycle after reset and the configuration hold compares it in the first cycle of ``pm_req``. The RTL changes below only restructure logic, and the one added register per queue holds a value that the ECO computes from its FIFO count in the same cycle.
 
 What changes from the ECO database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,26 +369,26 @@ At SS the SLVT scan flip-flop's clock to output is 56 to 102 ps and its setup 20
 SLVT
 ~~~~
 
-SLVT is capped at 25% of the cells. The clock buffers and the ICGx4 clock gates are SLVT, as in the frozen design. Synthesis and repair choose SLVT elsewhere by slack. They put 2.2% of the grade's synthesized cells in SLVT, and 3.8% of the 58,775 cells of the final netlist (run 026, ``make s1000-slvt_share``). In run 024 the picker loop had 81 ps of slack and the readiness paths at least 68 ps, and in run 026 no path has less than 44.9 ps, so no cone is forced to SLVT.
+SLVT is capped at 25% of the cells. The clock buffers and the ICGx4 clock gates are SLVT, as in the frozen design. Synthesis and repair choose SLVT elsewhere by slack. They put 5.2% of the 61,029 cells of the final netlist in SLVT (run 040, ``make s1000-slvt_share``). No path has less than 46.7 ps at SS (run 040), so no cone is forced to SLVT.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
 
-The drop is judged with 1.875 mW per macro, the requirements' 1.5 mW scaled by the clock rate. Sign-off adds it to each register file's own Liberty power on the workload, 5.5 mW at 1.0 ns, so each register file counts 7.4 mW, and the 20 together 147.7 of the 166.9 mW (run 026).
+The drop is judged with 1.875 mW per macro, the requirements' 1.5 mW scaled by the clock rate. Sign-off adds it to each register file's own Liberty power on the workload, 5.5 mW at 1.0 ns, so each register file counts 7.4 mW, and the 20 together 147.7 of the 167.5 mW (run 040).
 
 On the frozen grid the drop was 2.80% on VDD and 2.86% on VSS (run 024), and every worst point of its drop map lay at a queue or log macro's supply pins. The stacks from M6 up to M9 next to the register files carried about 4 mA each, and those over the logic about 0.1 mA. A register file's current reaches M9 only through the stacks of the one or two M9 straps beside it, along the M6 straps that cross it (one a net every 5.4 um) and the weak vertical M5 straps. The grade keeps M8 and M9 with their V7 and V8 cuts, since the frozen check holds both, so it cannot add stacks. It spreads the current over more of them from below:
 
 - A second M6 strap pair midway between the grid's pairs, so that each net has an M6 strap every 2.7 um. The added straps are joined to the M5 straps of their net, the core's and the macro grids', through V5 only, and have no stack of their own.
 - An M7 strap along each of the 38 M9 straps, as wide as the stacks' M7 pads (0.628 um), which joins every stack under that M9 strap at M7 and each added M6 strap through V6. A register file's current then also reaches the stacks south of the north macro row, over the logic.
 
-``flow/pdn_1000.tcl`` adds both after the grid generator has built the frozen grid, and finds the straps, stacks and vias by query. The drop is now 2.06% on VDD and 2.16% on VSS, at the queue macros of slices 2 and 3 (run 026, picture ``runs/sched_1000_drop.png``). The frozen check still finds no change on M8 and M9, and the layout routes clean. On run 024's placement, the added M6 straps alone gave 2.52% and 2.53%, and the M7 straps alone 2.69% and 2.65% (estimates outside sign-off, recorded in run 026).
+``flow/pdn_1000.tcl`` adds both after the grid generator has built the frozen grid, and finds the straps, stacks and vias by query. The drop is 2.08% on VDD and 2.16% on VSS, at a macro clock buffer of slice 1 and at a queue macro of slice 3 (run 040, picture ``runs/sched_1000_drop.png``). The frozen check still finds no change on M8 and M9, and the layout routes clean. On run 024's placement, the added M6 straps alone gave 2.52% and 2.53%, and the M7 straps alone 2.69% and 2.65% (estimates outside sign-off, recorded in run 026).
 
 Clock tree
 ~~~~~~~~~~
 
-The tree is the frozen design's construction: trunk, H-tree to one tap per slice, local trees from the taps, register files hung on the register tree. Its insertion at SS is 222.3 ps against 350 ps, and its skew 59.3, 45.8 and 38.2 ps at SS, TT and FF against 80 ps (run 026, ``make s1000-clock_report``). Run 024, with the same construction on the placement before the grid's additions, had 227.5 ps and 75.4, 56.5 and 48.1 ps.
+The tree is the frozen design's construction: trunk, H-tree to one tap per slice, local trees from the taps, register files hung on the register tree. Its insertion at SS is 238.8 ps against 350 ps, and its skew 76.5, 57.5 and 47.6 ps at SS, TT and FF against 80 ps (run 040, ``make s1000-clock_report``).
 
-At 1.0 ns skew between a launching and a capturing register costs setup directly, so the clock report also gives each slice's own spread. At SS it is 59.3, 51.5, 53.5 and 51.8 ps in slices 0 to 3, while the registers alone span 31.5 ps over the whole block. The clock gates' pins come first (from 163.0 ps), since each gate stands ahead of its registers, and the register files' write clocks last (up to 222.3 ps). The worst setup path, from ``pm_req`` to ``u_decode.req_ready``, has 44.9 ps of slack (run 026). With the tap trees' skew bound at 25 ps in place of 40 ps the arrivals were the same (run 023), so the local trees are left as built. The skew at SS is 20.7 ps inside its limit.
+At 1.0 ns skew between a launching and a capturing register costs setup directly, so the clock report also gives each slice's own spread. At SS it is 68.1, 66.2, 59.4 and 55.0 ps in slices 0 to 3, while the registers alone span 36.0 ps over the whole block. The clock gates' pins come first (from 162.3 ps), since each gate stands ahead of its registers, and the register files' write clocks last (up to 238.8 ps). The worst setup path, from a picker's ``wr_end`` to its ``rd_start`` (the burst fix's write-to-read hold), has 46.7 ps of slack (run 040). With the tap trees' skew bound at 25 ps in place of 40 ps the arrivals were the same (run 023), so the local trees are left as built. The skew at SS is 3.5 ps inside its limit.
 
 Scan chains
 ~~~~~~~~~~~
@@ -400,12 +400,12 @@ The grade's flow stitches its own 16 chains by location, 4 per slice, with the 1
 
    * - Chains
      - Flip-flops
-   * - 0, 4, 8, 12, 13, 14
-     - 680
-   * - 1, 2, 3, 5, 6, 7, 9, 10, 11, 15
-     - 681
+   * - 0 to 11, 15
+     - 694
+   * - 12, 13, 14
+     - 693
    * - All 16
-     - 10,890
+     - 11,101
 
 Second ECO: held table writes
 -----------------------------
@@ -446,7 +446,9 @@ From release 1.6 both levels are laid out again from their sources (``eco2/layou
 Bursts across swaps
 -------------------
 
-From release 1.6 the levels built on the second ECO's sources (``sched_eco2``, ``sched_1000_eco2``, ``sched_compact`` and ``sched_compact_meco``) follow the bursts of each channel across swaps by the tables they were issued under (Interface, Mode changes and refresh hold). The RTL change is ``bursts/rtl.patch``, which ``make`` applies after the second ECO's patches on both grades. ``bursts/model.patch`` applies the swap holds after drains too in the reference model, which already kept each burst's own end. ``sched``, ``sched_eco`` and ``sched_1000`` keep the earlier counts (design review B1 to B3).
+From release 1.6 ``sched_1000``, ``sched_eco2``, ``sched_1000_eco2``, ``sched_compact`` and ``sched_compact_meco`` follow the bursts of each channel across swaps by the tables they were issued under (Interface, Mode changes and refresh hold). The RTL change is ``bursts/rtl.patch``, which ``make`` applies after the second ECO's patches on both grades, and ``bursts/grade.patch`` for the grade's sources without the second ECO. The two differ only in the fence's rule for the left table, which keeps the second ECO's held-write term where that ECO is in. ``bursts/model.patch`` applies the swap holds after drains too in the reference model, which already kept each burst's own end.
+
+``sched`` and ``sched_eco`` keep the earlier counts (design review B1 to B3). The requirements keep the frozen design's RTL and scripts as they are, so that ``make`` rebuilds its database, and make the ECO a script on that database (Verification and sign-off). The fix alone (about 1,690 cells and 211 registers) exceeds the ECO's budget of 1,500 added cells, and its [frozen] table keeps the frozen placement and clock tree, so it cannot carry the fix either. ``sched_eco2`` is the 800 MHz block with the fix.
 
 Each picker keeps these counts:
 

@@ -88,7 +88,7 @@ The shift simulation checks shifting only. Capture through the new compare into 
 Speed grade
 -----------
 
-The 1,000 MHz grade has the ECO's function, cycle for cycle, so the locked bench with the ECO's patch runs on the grade's RTL unchanged, with its exact probes (the first command 5 cycles after the accept on an idle channel, the PRE, ACT and RD cycles of ``config``). Two benches of their own run beside it as extra benches of ``signoff/sched_1000.toml``, in coverage and mutants. Both were written from the interface specification, not from the RTL. The sign-off counts extra benches only outside a release, so at a release the grade's mutant score is the locked bench's alone.
+The 1,000 MHz grade has the ECO's function with the burst fix, cycle for cycle, so the locked bench with the ECO's patch runs on the grade's RTL unchanged, with its exact probes (the first command 5 cycles after the accept on an idle channel, the PRE, ACT and RD cycles of ``config``). Two benches of their own and the swap bench (see Bursts across swaps) run beside it as extra benches of ``signoff/sched_1000.toml``, in coverage and mutants. All three were written from the interface specification, not from the RTL. The sign-off counts extra benches only outside a release, so at a release the grade's mutant score is the locked bench's alone.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ The 1,000 MHz grade has the ECO's function, cycle for cycle, so the locked bench
    * - ``tests/bench/sched_mode_write_tb.sv``
      - A table write at the head of the decoder in the first cycle in which ``pm_req`` is sampled 1 (``+lead=1``), or in the second (``+lead=0``): to the requested table during a re-time, to the active table during a refresh hold and a re-time, to an unused table during a drain, and to the requested table alone, with reads ahead of and behind the write and one in the same cycle. It checks the stop, ``pm_ack``, the resume, the notices, the same-bank rules, ``pm_idle`` and that the new value shows only in commands after the write has left the decoder. It was written from the interface specification, and fails on a decoder copy whose hold sees the fence one cycle late.
    * - ``tests/bench/sched_lockstep_tb.sv``
-     - The grade's RTL and the ECO's side by side, the ECO's changed modules renamed (``tests/bench/rename_reference.py``), driven by the same random traffic and compared at every port in every cycle from reset. Per channel and bank it draws four rows, two of them differing from the others in row bit 12 alone, and it loads single bank groups deep so that entries refill from the SRAMs. It also writes legal timing tables, changes modes and resets once in the middle of the run. About 20,000 cycles and 2,700 to 3,000 packets per seed, seeds 1 and 2. It kills mutant 16 of the grade's draw, and fails on a decoder copy with one more bubble cycle after a table write.
+     - The grade's RTL and the ECO's with the burst fix (``bursts/grade.patch``) side by side, the ECO's changed modules renamed (``tests/bench/rename_reference.py``), driven by the same random traffic and compared at every port in every cycle from reset. Per channel and bank it draws four rows, two of them differing from the others in row bit 12 alone, and it loads single bank groups deep so that entries refill from the SRAMs. It also writes legal timing tables, changes modes and resets once in the middle of the run. About 20,000 cycles and 2,700 to 3,000 packets per seed, seeds 1 and 2. It kills mutant 16 of the grade's draw, and fails on a decoder copy with one more bubble cycle after a table write.
 
 The directed bench finds that a held write leaves the decoder before the notices of the reads ahead of it are sent, in each of its three held cases and on the frozen, ECO and grade RTL alike. The interface asks it to wait until no burst is in flight (Interface, Registers). The bench prints a note in the released levels' sign-off runs. The second ECO closes this (below).
 
@@ -150,12 +150,13 @@ Bursts across swaps
    * - 3
      - A read every 5 cycles to open rows of one channel across a re-time, then, 30 cycles after every burst from before the swap has ended, a write to the left table and a read to another channel: the write leaves in its 3 decoder cycles and the read's first command comes in W+8.
 
-The extra benches of ``sched_eco2``, ``sched_1000_eco2``, ``sched_compact`` and ``sched_compact_meco`` run it. ``make swap-bench`` runs it on the three RTLs of those levels, where it must pass, and ``make swap-bench-bad`` on the frozen, ECO and grade RTLs, which keep the faults, where each run must fail cases 1, 2 and 3.
+The extra benches of ``sched_1000``, ``sched_eco2``, ``sched_1000_eco2``, ``sched_compact`` and ``sched_compact_meco`` run it. ``sched_1000`` has no second ECO, so its run takes ``+idle_rule=data``, with which case 1 holds ``pm_idle`` to the end of both writes' data instead of the first write's recovery; every other check stays. ``make swap-bench`` runs it on the four RTLs of those levels, where it must pass, and ``make swap-bench-bad`` on the frozen and ECO RTLs and on the grade's sources without the fix (``build/s1000/base``, with ``+idle_rule=data``), which keep the faults, where each run must fail cases 1, 2 and 3.
 
 Weaknesses of the bench:
 
 - Each bound is checked as the earliest cycle allowed. The cycles seen on the fixed RTL equal the bounds, one cycle after each hold's bound as the interface gives it, but a later release would pass.
 - Case 3's stream is light (a read every 5 cycles), so it shows the left table held 29 cycles, not the 170 of a heavier stream.
+- Under ``+idle_rule=data`` the ``pm_idle`` check of case 1 passes on the grade's sources without the fix too, whose ``pm_idle`` rises in the same cycles, so there only the drain's ``pm_ack`` shows fault B1. The check was seen to fail on a copy of the fixed grade with ``pm_idle`` taken from the decoder alone, outside the build.
 - tRAS is checked against the active table's only.
 - The held-write bench accepts the request behind a held write from the seventh cycle after no burst is in flight, where the interface gives the ninth, so it would miss a regression of one or two cycles.
 

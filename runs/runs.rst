@@ -382,3 +382,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 9,090 (sign-off's count)
+   * - 040 ``sched_1000`` laid out again with the burst fix, whole sign-off with ``--record``
+     - sign-off PASS, 29 checks
+     - +46.7
+     - 0
+     - +13.0
+     - 0
+     - 0 (routing passed)
+     - 9,119.6 (sign-off's count)

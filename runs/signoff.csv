@@ -16,19 +16,19 @@ sched,timed_endpoints,46186
 sched,wire_length_um,357716
 sched_1000,bench_column_fill_pct,96
 sched_1000,bench_idle_latency_cycles,5
-sched_1000,cell_area_um2,8891.77
+sched_1000,cell_area_um2,9119.6
 sched_1000,core_area_um2,20886.7
 sched_1000,die_area_um2,21723.6
 sched_1000,excepted_endpoints,2
 sched_1000,exceptions,5
-sched_1000,hold_slack_ns,0.011131
+sched_1000,hold_slack_ns,0.013036
 sched_1000,max_delays_ns,1
 sched_1000,period_ns,1
-sched_1000,power_mw,166.865
-sched_1000,setup_slack_ns,0.044872
-sched_1000,synth_cells,53000
-sched_1000,timed_endpoints,46290
-sched_1000,wire_length_um,372284
+sched_1000,power_mw,167.513
+sched_1000,setup_slack_ns,0.046706
+sched_1000,synth_cells,55269
+sched_1000,timed_endpoints,47142
+sched_1000,wire_length_um,382988
 sched_1000_eco2,bench_column_fill_pct,96
 sched_1000_eco2,bench_idle_latency_cycles,5
 sched_1000_eco2,cell_area_um2,9136.25
