@@ -273,7 +273,7 @@ All sinks include the 232 clock gates and the 40 clock pins of the register-file
 Second ECO (release 1.3)
 ------------------------
 
-``sched_eco2`` serves the 800 MHz places and ``sched_1000_eco2`` the 1,000 MHz places. From release 1.6 each is laid out again from its sources in the die of its grade (release 1.1's ECO layout, release 1.2's speed grade layout), with the same pins, pin order and M8 and M9 straps, so the top's floorplan and grid do not change. Placement, clock tree, timing views and test patterns are new.
+``sched_eco2`` serves the 800 MHz places and ``sched_1000_eco2`` the 1,000 MHz places. From release 1.6 each is laid out again from its sources in the die of its grade (release 1.1's ECO layout, the speed grade's layout), with the same pins, pin order and M8 and M9 straps, so the top's floorplan and grid do not change. Placement, clock tree, timing views and test patterns are new.
 
 The block now meets the interface's rule for held table writes (Interface, Registers). Two behaviours change at the ports:
 

@@ -10,9 +10,9 @@ def = "$level/flow/final/sched.def"
 gds = "$level/flow/final/sched.gds"
 
 # PLACE OF THE 800 MHZ BLOCK
-# Laid out again from its sources with the grade's flow, it takes the place of release
-# 1.2's grade layout in the floorplan above it, so die, pins, pin order and the M8 and M9
-# grid stay those of that layout, which are the 800 MHz block's.
+# Laid out again from its sources with the grade's flow, it takes the place of the grade's
+# layout in the floorplan above it, so die, pins, pin order and the M8 and M9 grid stay
+# those of that layout, which are the 800 MHz block's.
 [frozen]
 start = "build/s1000/flow/final/sched.def"
 keep = ["pins", "pin_order", "outline"]
