@@ -1,8 +1,10 @@
 # The metal-only ECO on the routed spare-cell database of the compact block: synthesis
 # of the patched RTL for equivalence and again with the spare types alone (gatesyn), the
-# mapping onto spares, the edits (laypnr, flow/meco.tcl), the routing of the touched nets
-# alone in a scratch session (laypnr, flow/meco_route.tcl), the splice into the patched
-# DEF and the flow's finishing steps. The start layout is never rebuilt here.
+# cone's inputs timed on the start layout (laypnr) and the cone built again for delay
+# (gatesyn), the mapping onto spares, the edits (laypnr, flow/meco.tcl), the routing of
+# the touched nets alone in a scratch session (laypnr, flow/meco_route.tcl), the splice
+# into the patched DEF and the flow's finishing steps. The start layout is never rebuilt
+# here.
 MECO_RTL = $$(ls $(MECO_SRC)/rtl/sched_pkg.sv; ls $(MECO_SRC)/rtl/*.sv | grep -v /sched_pkg.sv | sort)
 MECO_BASE_RTL = $$(ls $(ECO2_SRC)/rtl/sched_pkg.sv; ls $(ECO2_SRC)/rtl/*.sv | grep -v /sched_pkg.sv | sort)
 MECO_FINAL = $(MECO_OUT)/final
@@ -38,19 +40,55 @@ $(MECO_OUT)/synth/sched.v: $(MECO_OUT)/stamps/synth
 meco-synth: $(MECO_OUT)/synth/sched.v
 
 # MAPPING ONTO SPARES
-$(MECO_OUT)/stamps/map: $(MECO_OUT)/synth/sched.v $(MECO_START)/sched.def scripts/spare_map.py scripts/eco_patch.py FORCE
+# The cone found in the spare-type netlist is written out as a module of its own, its
+# inputs are timed on the start layout at the slow corner (laypnr, flow/meco_arrivals.tcl),
+# and gatesyn builds it again for delay from those arrival times (tools/synth_cone.tcl)
+# before it is mapped. The margin asks the cone's outputs that much earlier than the
+# changed registers need them, for the wires between spare modules that gatesyn does not
+# see.
+MECO_CONE_MARGIN = 150
+MECO_MAP_ARGS = --routed $(MECO_START)/sched.v --def $(MECO_START)/sched.def \
+	--patched $(MECO_OUT)/spare_synth/sched.v --base $(MECO_OUT)/base_synth/sched.v --liberty $(SS_LIBERTY) \
+	--take '$(MECO_TAKE)' --reach $(MECO_REACH)
+
+$(MECO_OUT)/stamps/map: $(MECO_OUT)/synth/sched.v $(MECO_START)/sched.def $(MECO_START)/sched_ss.spef scripts/spare_map.py \
+		scripts/eco_patch.py tools/synth_cone.tcl flow/meco_arrivals.tcl constraints/sched_func.sdc FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^) $(MECO_OUT)/spare_synth/sched.v $(MECO_OUT)/base_synth/sched.v; echo 'take $(MECO_TAKE) reach $(MECO_REACH)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) $(MECO_OUT)/spare_synth/sched.v $(MECO_OUT)/base_synth/sched.v; \
+		echo 'take $(MECO_TAKE) reach $(MECO_REACH) margin $(MECO_CONE_MARGIN)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(MECO_OUT)/map/edits.tcl: $(MECO_OUT)/stamps/map
 	rm -rf $(MECO_OUT)/map && mkdir -p $(MECO_OUT)/map
-	python3 scripts/spare_map.py --routed $(MECO_START)/sched.v --def $(MECO_START)/sched.def \
-		--patched $(MECO_OUT)/spare_synth/sched.v --base $(MECO_OUT)/base_synth/sched.v --liberty $(SS_LIBERTY) \
-		--take '$(MECO_TAKE)' --reach $(MECO_REACH) --tcl $@ --log $(MECO_OUT)/map/spares.log
+	python3 scripts/spare_map.py $(MECO_MAP_ARGS) --write-cone $(MECO_OUT)/map/cone
+	MECO_LIBS="$(SS_LIBERTY)" MECO_START=$(abspath $(MECO_START))/sched.odb MECO_SPEF=$(abspath $(MECO_START))/sched_ss.spef \
+		MECO_SDC=$(abspath constraints/sched_func.sdc) MECO_INPUTS=$(abspath $(MECO_OUT))/map/cone/inputs.txt \
+		MECO_MARGIN=$(MECO_CONE_MARGIN) MECO_OUT=$(abspath $(MECO_OUT))/map/cone \
+		$(PNR_EXE) -exit flow/meco_arrivals.tcl > $(MECO_OUT)/map/arrivals.log 2>&1 || { tail -20 $(MECO_OUT)/map/arrivals.log; exit 1; }
+	grep "^meco:" $(MECO_OUT)/map/arrivals.log
+	gatesyn tools/synth_cone.tcl $(MECO_OUT)/map/cone_synth $(MECO_OUT)/map/cone/cone.sdc $(MECO_OUT)/map/cone/cone.v \
+		> $(MECO_OUT)/map/cone_synth.log 2>&1 || { tail -30 $(MECO_OUT)/map/cone_synth.log; exit 1; }
+	python3 scripts/spare_map.py $(MECO_MAP_ARGS) --cone $(MECO_OUT)/map/cone_synth/cone.v \
+		--ports $(MECO_OUT)/map/cone/cone_ports.json --arrivals $(MECO_OUT)/map/cone/arrivals.txt \
+		--tcl $@ --log $(MECO_OUT)/map/spares.log
 	sed -n '1,/^farthest/p' $(MECO_OUT)/map/spares.log
 
 meco-map: $(MECO_OUT)/map/edits.tcl
+
+# The bad case of the mapping's function check: the resynthesized cone with its first
+# NAND2x1 turned into a NOR2x1, which the mapping must refuse.
+MECO_MAP_BAD = $(MECO_OUT)/map_bad
+
+meco-map-bad: $(MECO_OUT)/map/edits.tcl
+	rm -rf $(MECO_MAP_BAD) && mkdir -p $(MECO_MAP_BAD)
+	python3 tests/cases/cone_swap_gate.py $(MECO_OUT)/map/cone_synth/cone.v $(MECO_MAP_BAD)/cone.v
+	@python3 scripts/spare_map.py $(MECO_MAP_ARGS) --cone $(MECO_MAP_BAD)/cone.v \
+		--ports $(MECO_OUT)/map/cone/cone_ports.json --arrivals $(MECO_OUT)/map/cone/arrivals.txt \
+		--tcl $(MECO_MAP_BAD)/edits.tcl --log $(MECO_MAP_BAD)/spares.log > $(MECO_MAP_BAD)/map.txt 2>&1; status=$$?; \
+		tail -1 $(MECO_MAP_BAD)/map.txt; \
+		if [ $$status -ne 0 ] && grep -q "^spare_map: FAIL cone: the next state of" $(MECO_MAP_BAD)/map.txt; then \
+			echo "refused, as it must be: the changed cone computes another next state"; \
+		else echo "meco-map-bad: FAIL, the mapping does not refuse $(MECO_MAP_BAD)/cone.v"; exit 1; fi
 
 # EDITS
 $(MECO_OUT)/stamps/edit: $(MECO_OUT)/stamps/map $(MECO_OUT)/map/edits.tcl flow/meco.tcl scripts/net_layers.py FORCE
@@ -116,7 +154,7 @@ $(MECO_FINAL)/sched.def: $(MECO_OUT)/route/sched.odb $(MECO_OUT)/synth/sched.v f
 
 meco: $(MECO_FINAL)/sched.def
 
-.PHONY: meco-synth meco-map meco-edit meco-route meco
+.PHONY: meco-synth meco-map meco-map-bad meco-edit meco-route meco
 
 # OWN CHECKS ON THE METAL-ONLY ECO LAYOUT
 # Those of the compact block, on the ECO's final layout, netlist and RTL. The spare
