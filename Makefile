@@ -91,8 +91,9 @@ SIGNOFF_1000_ECO2_CONFIG := signoff/sched_1000_eco2.toml
 SIGNOFF_MECO_CONFIG := signoff/sched_compact_meco.toml
 # The metal-only ECO's own checks beside the compact block's: the tRAS hold bench and its
 # refusal of release 1.4's RTL, the form bench and its bad case, the mask compare and its
-# bad case, and the compact floorplan's 2:1 bad case on the same outline.
-MECO_LEVEL_CHECKS = meco-strict meco-strict-bad meco-form meco-form-bad meco-model-test meco-masks meco-masks-bad \
+# bad case, the mapping's refusal of a rebuilt cone with one gate changed, and the compact
+# floorplan's 2:1 bad case on the same outline.
+MECO_LEVEL_CHECKS = meco-strict meco-strict-bad meco-form meco-form-bad meco-model-test meco-masks meco-masks-bad meco-map-bad \
 	compact-check-floorplan-bad
 ECO2_LEVEL_CHECKS = eco2-strict eco2-strict-bad swap-bench swap-bench-bad
 

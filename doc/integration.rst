@@ -400,7 +400,7 @@ Which database has the change:
      - the new table's (old rule)
      - the burst fix
      - the base
-   * - ``sched_compact_meco`` (release 1.6, not signed off)
+   * - ``sched_compact_meco`` (release 1.6)
      - at least the tRAS of the table of each bank's last ACT, and at least the active table's (Interface, tRAS across a swap)
      - the burst fix
      - M1 to M5 and V1 to V4 only
@@ -445,4 +445,4 @@ The spare cells in the hand-off:
      - 155.1
      - 47.5
 
-The ECO leaves the tree as it is; its clock report reads the same figures within 0.2 ps (run 039). All sinks are 11,231 registers (144 of them spares), 206 clock gate copies and the 40 register-file clock pins.
+The ECO leaves the tree as it is; its clock report reads the same figures within 0.2 ps (run 041). All sinks are 11,231 registers (144 of them spares), 206 clock gate copies and the 40 register-file clock pins.

@@ -627,11 +627,15 @@ The directed tRAS hold bench (``tests/bench/sched_tras_hold_tb.sv``, ``make meco
 Mapping onto spares
 ~~~~~~~~~~~~~~~~~~~
 
-The patched RTL is synthesized twice: once as every level is, for sign-off's equivalence, and once with the spare modules' cell types alone, beside the unpatched RTL synthesized the same way, so that registers whose next state the change leaves alone are told apart from those it reaches. ``scripts/spare_map.py`` then takes the cone of the changed registers' next states from the spare-type netlist, reuses every net of the routed database that computes the same function (found by simulation signatures; a net wired above M5 is not tapped, a copy below it or its complement serves), and maps the rest onto free spares:
+The patched RTL is synthesized twice: once as every level is, for sign-off's equivalence, and once with the spare modules' cell types alone, beside the unpatched RTL synthesized the same way, so that registers whose next state the change leaves alone are told apart from those it reaches. ``scripts/spare_map.py`` then takes the cone of the changed registers' next states from the spare-type netlist and writes it out as a module of its own, whose inputs are pins of the routed database. The whole-block synthesis builds the cone for area, since it cannot be run at a tighter clock, and puts 15 gates behind the active table's select, which arrives at 760 to 770 ps on the start layout. So the cone is built again on its own for delay, with the spare types alone:
 
-- 8 registers change (``timing.tras``) and 25 are added; the cone needs 187 gates and, where a net of the cone drives more than four pins, 29 spare buffers, two levels of them for the one net that drives 19 pins (the plan expected about 17 flip-flops and 60 gates: the count's compare and its two decrements, and the byte-wide selects, take the rest).
-- Flip-flops go nearest to the changed registers and gates in the order of the cone, each onto the nearest free spare of its type; swaps between spares of one type then shorten the wire, weighted towards the cone's longest chains, and no spare is taken more than 50 um from the middle of the cells that it connects to. A type with no free spare within 50 um stops the mapping.
-- Result (run 039): 241 of the 1,940 free spares in 15 modules, the farthest 39.4 um and the mean 11.0 um from its cells, 4,580 um of estimated wire. ``build/meco/map/spares.log`` lists every spare used with its distance.
+- ``flow/meco_arrivals.tcl`` times the cone's inputs on the start layout at SS and writes them as input delays of the cone, with a margin of 150 ps for the wires between spare modules; synthesis then builds the cone against those arrivals. The late select now passes about 6 gates.
+- The rebuilt cone is taken only when it computes every changed register's next state as the patched synthesis does, on 16,384 random input values (``make meco-map-bad``: a copy with one NAND2 turned into a NOR2 is refused). Sign-off's equivalence of the final netlist with the patched RTL stands beside it.
+- Nets of the routed database that compute the same function as a net of the cone are found by simulation signatures and reused; a net wired above M5 is not tapped, a copy below it or its complement serves.
+- 8 registers change (``timing.tras``) and 25 are added. Flip-flops go nearest to the changed registers and gates in the order of the cone, each onto the nearest free spare of its type, and no spare is taken more than 50 um from the middle of the cells that it connects to.
+- Fan-out is decided after that first placement. The readers of a net that drives more than four pins of the cone are grouped by place: the group of the most critical reader stays on the net, and each other group gets a copy of the driving gate, or a spare buffer next to it. A routed net whose readers in the cone spread over more than 24 um, off the critical chains, feeds them through one buffer beside its driver, so that a spare x1 gate never drives a long wire.
+- Swaps between spares of one type then shorten the wire, each net weighted by an estimate of its slack. The mapping gives the same result from run to run.
+- Result (run 041): 273 of the 1,940 free spares (25 flip-flops, 219 gates, 9 copies of gates and 20 buffers) in 12 modules, the farthest 41.3 um from its cells, 4,301 um of estimated wire. ``build/meco/map/spares.log`` lists every spare used with its distance.
 
 The edits (``flow/meco.tcl``) connect the spares, move each changed register's D to the cone and leave the old cone's gates placed; no cell is added, removed or moved, and fillers stay.
 
@@ -643,25 +647,25 @@ By the method of the sign-off command's notes (design review M4): a scratch layo
 Results
 ~~~~~~~
 
-``sched_compact_meco`` does not pass its whole sign-off on the spare-cell layout with the burst fix (run 039: 27 checks passed, ``slack`` and ``electrical`` failed). Its ``frozen`` check against that layout finds 0 changes in the base layers, pins, pin order, outline and clock tree and in M6 to M9 with V5 to V9; no cell is added, removed, resized or moved, 269 nets are rerouted, and equivalence of the final netlist with the patched RTL's synthesis passes. Setup at SS misses by 56.1 ps on 4 endpoints of the cone, whose worst path runs 16 spare gates deep from the table's mode register, and 8 spare-buffer inputs exceed the 320 ps slew limit: the cone now spreads over 15 modules, and its buffers, two in each module, come from up to 39 um away. A mapping that gave the 19-pin net buffers of a fan-out of 5 in one level missed by 102 ps. The miss stands in ``signoff/pending`` (design review B6). On release 1.5's spare-cell layout the same change passed with setup +170.1 ps (run 037).
+``sched_compact_meco`` passes its whole sign-off on the spare-cell layout with the burst fix (run 041). Its ``frozen`` check against that layout finds 0 changes in the base layers, pins, pin order, outline and clock tree and in M6 to M9 with V5 to V9; no cell is added, removed, resized or moved, 297 nets are rerouted, and equivalence of the final netlist with the patched RTL's synthesis passes. The worst setup path at SS runs between two added registers on spares, from the active table's tRAS (``active_param[17]``) to the hold's count (``hold_count[3]``), and the worst slew in the cone is 299.6 ps against 320 ps. Design review B6 gives the fault that the rebuilt cone and the placed fan-out mend.
 
-.. list-table:: Metal-only ECO (run 039)
+.. list-table:: Metal-only ECO (run 041)
    :header-rows: 1
 
    * - Figure
      - Value
    * - spares used
-     - 241 of 1,940 free (25 flip-flops, 187 gates and 29 buffers), in 15 of the 36 modules
-   * - farthest spare, mean distance
-     - 39.4 um, 11.0 um from the middle of the cells each connects to
+     - 273 of 1,940 free (25 flip-flops, 219 gates, 9 copies of gates and 20 buffers), in 12 of the 36 modules
+   * - farthest spare
+     - 41.3 um from the middle of the cells it connects to
    * - nets rerouted
-     - 269, 0 routing violations
+     - 297, 0 routing violations
    * - masks that change
      - M1, V1, M2, V2, M3, V3, M4, V4, M5 (per-layer GDS compare, pass figure "metal and via layers up to M5")
    * - setup at SS, hold at FF
-     - -56.1 ps, +10.3 ps (the spare-cell layout: +146.6 ps, +10.1 ps)
+     - +117.2 ps, +10.5 ps (the spare-cell layout: +146.6 ps, +10.1 ps)
    * - clock insertion and skew at SS
-     - 230.8 ps, 72.8 ps
+     - 230.8 ps, 72.7 ps
    * - drop, column fill, idle latency
      - 2.23%, 96%, 5 cycles
 

@@ -174,6 +174,7 @@ Metal-only ECO
 - The tRAS hold bench (``tests/bench/sched_tras_hold_tb.sv``) drives the block at its pins and checks at the DFI ports every PRE against the tRAS of its ACT's table; with ``+strict`` an early PRE fails it. Its six cases are those of the interface's worked cases (Interface, tRAS across a swap) on channels 0 to 3, and with ``+strict`` it checks the exact cycle of each PRE to a row opened before the swap, and that each PRE to a row opened during the hold comes no later than the hold's end. ``make meco-strict`` passes on the new RTL; ``make meco-strict-bad`` runs it on release 1.4's RTL, where it must fail with ``+strict`` on early PREs and pass without it, so that only the rule can fail it there.
 - The form bench (``tests/bench/sched_tras_form_tb.sv``, ``make meco-form``) drives the timing tables unit alone at random for 200,000 cycles and compares the threshold with the rule's direct form in every cycle. It drives ``swap`` directly, so it reaches back-to-back swaps, which the fence never makes (its swaps are at least 16 cycles apart), and configuration writes to the active table during a hold, which no pin-level bench makes. ``make meco-form-bad`` runs it on release 1.4's unit, which must differ.
 - The reference model's tests (``make meco-model-test``) include the checker's and the model's cases of the rule: a re-time, two swaps, an ACT between swaps, NRZ to PAM3, a bank opened in the hold and a second swap in the hold.
+- The cone that is built again for delay is mapped only when it computes every changed register's next state as the patched synthesis does, on 16,384 random input values; ``make meco-map-bad`` turns one NAND2 of that build into a NOR2, and the mapping must refuse it. This is a screen before the edits, not a proof: sign-off's equivalence of the final netlist is the proof.
 - The project's own checks run on the ECO's final layout (``make meco-check-NAME``), with the mask compare and its bad case (``make meco-masks``, ``make meco-masks-bad``).
 - CI runs the level's function (``make meco-function``: the locked bench with the patch and the three strict benches), the tRAS hold bench and its bad case, the form bench and its bad case, and the model's tests.
 

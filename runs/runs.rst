@@ -390,3 +390,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 9,119.6 (sign-off's count)
+   * - 041 ``sched_compact_meco`` with its cone built again for delay, whole sign-off with ``--record``
+     - sign-off PASS, 29 checks; 297 nets rerouted, 0 cells added or moved
+     - +117.2
+     - 0
+     - +10.5
+     - 0
+     - 0 (routing passed)
+     - 9,090 (sign-off's count)
