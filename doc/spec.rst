@@ -627,7 +627,7 @@ The directed tRAS hold bench (``tests/bench/sched_tras_hold_tb.sv``, ``make meco
 Mapping onto spares
 ~~~~~~~~~~~~~~~~~~~
 
-The patched RTL is synthesized twice: once as every level is, for sign-off's equivalence, and once with the spare modules' cell types alone, beside the unpatched RTL synthesized the same way, so that registers whose next state the change leaves alone are told apart from those it reaches. ``scripts/spare_map.py`` then takes the cone of the changed registers' next states from the spare-type netlist and writes it out as a module of its own, whose inputs are pins of the routed database. The whole-block synthesis builds the cone for area, since it cannot be run at a tighter clock, and puts 15 gates behind the active table's select, which arrives at 760 to 770 ps on the start layout. So the cone is built again on its own for delay, with the spare types alone:
+The patched RTL is synthesized twice: once as every level is, for sign-off's equivalence, and once with the spare modules' cell types alone, beside the unpatched RTL synthesized the same way, so that registers whose next state the change leaves alone are told apart from those it reaches. ``scripts/spare_map.py`` then takes the cone of the changed registers' next states from the spare-type netlist and writes it out as a module of its own, whose inputs are pins of the routed database. The whole-block synthesis builds the cone at the block's clock, since it cannot be run at a tighter one, and without the arrival times of the layout, so it puts 15 gates behind the active table's select, which arrives at 760 to 770 ps on the start layout. So the cone is built again on its own for delay, with the spare types alone:
 
 - ``flow/meco_arrivals.tcl`` times the cone's inputs on the start layout at SS and writes them as input delays of the cone, with a margin of 150 ps for the wires between spare modules; synthesis then builds the cone against those arrivals. The late select now passes about 6 gates.
 - The rebuilt cone is taken only when it computes every changed register's next state as the patched synthesis does, on 16,384 random input values (``make meco-map-bad``: a copy with one NAND2 turned into a NOR2 is refused). Sign-off's equivalence of the final netlist with the patched RTL stands beside it.

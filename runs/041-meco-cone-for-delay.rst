@@ -6,7 +6,7 @@ Run 039 left ``sched_compact_meco`` failing slack (-56.1 ps at SS on 4 endpoints
 Causes
 ------
 
-- The cone came from the whole-block synthesis with the spare types, which builds for area, since it cannot be run at a tighter clock (run 035). On the start layout the active table's tRAS arrives at 760 to 770 ps, and 15 spare gates followed it: a ripple compare, a buffer on its result, the max select, and four gates of enable and reset in front of ``held_tras``.
+- The cone came from the whole-block synthesis with the spare types, which runs at the block's clock, since it cannot be run at a tighter one (run 035), and knows nothing of the layout's arrival times. On the start layout the active table's tRAS arrives at 760 to 770 ps, and 15 spare gates followed it: a ripple compare, a buffer on its result, the max select, and four gates of enable and reset in front of ``held_tras``.
 - Each spare module has two BUFx2, and the cone needed 29 buffers, for the 19-reader swap net, a 15-reader reset copy and others. The mapping handed out the readers to the buffers by chain depth, not by place, so buffers came from up to 39 um away, seven modules held nothing but buffers, and x1 gates drove long wires into them, which gave the 8 slew pins.
 
 Fix
