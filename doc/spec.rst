@@ -634,7 +634,7 @@ The patched RTL is synthesized twice: once as every level is, for sign-off's equ
 - Nets of the routed database that compute the same function as a net of the cone are found by simulation signatures and reused; a net wired above M5 is not tapped, a copy below it or its complement serves.
 - 8 registers change (``timing.tras``) and 25 are added. Flip-flops go nearest to the changed registers and gates in the order of the cone, each onto the nearest free spare of its type, and no spare is taken more than 50 um from the middle of the cells that it connects to.
 - Fan-out is decided after that first placement. The readers of a net that drives more than four pins of the cone are grouped by place: the group of the most critical reader stays on the net, and each other group gets a copy of the driving gate, or a spare buffer next to it. A routed net whose readers in the cone spread over more than 24 um, off the critical chains, feeds them through one buffer beside its driver, so that a spare x1 gate never drives a long wire.
-- Swaps between spares of one type then shorten the wire, each net weighted by an estimate of its slack. The mapping gives the same result from run to run.
+- Swaps between spares of one type then shorten the wire, each net weighted by an estimate of its slack. The refinement does not yet end on the same map in every process (run 042 mapped the same cone to 10 modules, 4,151 um, and passed too).
 - Result (run 041): 273 of the 1,940 free spares (25 flip-flops, 219 gates, 9 copies of gates and 20 buffers) in 12 modules, the farthest 41.3 um from its cells, 4,301 um of estimated wire. ``build/meco/map/spares.log`` lists every spare used with its distance.
 
 The edits (``flow/meco.tcl``) connect the spares, move each changed register's D to the cone and leave the old cone's gates placed; no cell is added, removed or moved, and fillers stay.

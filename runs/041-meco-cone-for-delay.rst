@@ -1,5 +1,5 @@
 041: the metal-only ECO's cone built again for delay
-===================================================
+====================================================
 
 Run 039 left ``sched_compact_meco`` failing slack (-56.1 ps at SS on 4 endpoints) and electrical (8 spare-buffer inputs over 320 ps) on the spare-cell layout with the burst fix. Run 041 finds two causes and mends both in the mapping; the level's RTL, the spare-cell layout and every check stay as they were. The sources are those of commit 9d5afec. The trials ran ``slack`` and ``electrical`` alone; the kept mapping then ran the whole sign-off without and with ``--record``, at 6 and 8 jobs.
 
@@ -19,7 +19,7 @@ Fix
     refused, as it must be: the changed cone computes another next state
 
 - Fan-out is decided after a first placement: the readers of a crowded net are grouped by place, the most critical group stays on the net, and each other group gets a copy of the driving gate or a buffer next to it. A routed net whose readers spread over more than 24 um, off the critical chains, feeds them through one buffer beside its driver.
-- The refinement weighs each net by an estimate of its slack instead of the chain length, and the map no longer depends on the order of Python's hashing, so it is the same from run to run.
+- The refinement weighs each net by an estimate of its slack instead of the chain length, and its orders no longer come from Python's hashing; two builds on this machine then gave the same map. The clean checkout of run 042 still mapped the cone differently, so some order is left.
 
 Trials
 ------
@@ -43,7 +43,7 @@ Trials
      - +116.1 ps
      - none, worst 279 ps
      - 268 (15 buffers, 9 copies), 10, 28.3 um
-   * - the same, map fixed from run to run
+   * - the same, orders no longer from hashing
      - +106.7 ps
      - 8, worst 332 ps, all on the net of ``_2126_``
      - 268, 11, 38.3 um

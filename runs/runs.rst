@@ -398,3 +398,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - 9,090 (sign-off's count)
+   * - 042 ``make signoff`` from a clean clone of commit fae2a16
+     - seven layouts rebuilt, seven whole sign-offs (PASS); own checks 64 passed, 2 failed (the listed floorplan misses)
+     - +119.1 frozen, +119.8 ECO, +46.7 grade, +135.2 and +44.1 second ECOs, +146.6 compact, +139.3 metal-only ECO
+     - 0
+     - +10.5 frozen, +7.1 ECO, +13.0 grade, +11.6 and +10.3 second ECOs, +10.1 compact, +10.3 metal-only ECO
+     - 0
+     - 0 (routing passed)
+     - sign-off's counts as in runs 039 to 041, the metal-only ECO's mapping aside
