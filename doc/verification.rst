@@ -158,6 +158,7 @@ Weaknesses of the bench:
 - Case 3's stream is light (a read every 5 cycles), so it shows the left table held 29 cycles, not the 170 of a heavier stream.
 - Under ``+idle_rule=data`` the ``pm_idle`` check of case 1 passes on the grade's sources without the fix too, whose ``pm_idle`` rises in the same cycles, so there only the drain's ``pm_ack`` shows fault B1. The check was seen to fail on a copy of the fixed grade with ``pm_idle`` taken from the decoder alone, outside the build.
 - tRAS is checked against the active table's only.
+- No case resets the block while a hold after a swap still runs, so a picker whose hold registers miss their reset passes every bench (mutants 15 and 16 of the draws of the levels with the fix survive).
 - The held-write bench accepts the request behind a held write from the seventh cycle after no burst is in flight, where the interface gives the ninth, so it would miss a regression of one or two cycles.
 
 Compact block
