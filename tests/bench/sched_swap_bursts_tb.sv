@@ -116,7 +116,9 @@ module sched_swap_bursts_tb;
   int cycle = 0;
   int failures = 0;
   int release_edge = NONE;
+  int reset_edge = NONE;
   int table_value [4][16];  // as written, in port order
+  int reset_value [4][16];
   int active_mode = 0;
   int swap_cycle = NONE;
   bit idle_at [MAX_CYCLES];
@@ -183,9 +185,9 @@ module sched_swap_bursts_tb;
   string idle_rule = "recovery";
 
   // CASE RESULTS
-  int case_failures [4];
-  string case_text [4];
-  bit case_done [4];
+  int case_failures [5];
+  string case_text [5];
+  bit case_done [5];
   int case_now = 0;
 
   initial begin
@@ -193,13 +195,14 @@ module sched_swap_bursts_tb;
     table_value[1] = '{14, 14, 32, 46, 4, 6, 20, 4, 6, 5, 9, 14, 5, 14, 20, 12};
     table_value[2] = '{10, 10, 24, 34, 4, 5, 16, 4, 5, 3, 6, 10, 4, 10, 12, 8};
     table_value[3] = '{12, 12, 28, 40, 4, 6, 20, 4, 6, 4, 8, 12, 5, 12, 16, 10};
+    reset_value = table_value;
     for (int channel = 0; channel < 4; channel++) begin
       notice_head[channel] = 0;
       notice_tail[channel] = 0;
       burst_next[channel] = 0;
       for (int index = 0; index < 8; index++) burst_start[channel][index] = NONE;
     end
-    for (int number = 0; number < 4; number++) begin
+    for (int number = 0; number < 5; number++) begin
       case_failures[number] = 0;
       case_text[number] = "";
       case_done[number] = 1'b0;
@@ -231,7 +234,7 @@ module sched_swap_bursts_tb;
   endfunction
 
   task automatic finish_run();
-    for (int number = 1; number < 4; number++)
+    for (int number = 1; number < 5; number++)
       if (!case_done[number])
         $display("case %0d: %s stopped in cycle %0d before the case ended FAIL", number, case_text[number], cycle);
     if (failures == 0) $display("BENCH PASS");
@@ -266,6 +269,13 @@ module sched_swap_bursts_tb;
       finish_run();
     end
     idle_at[cycle] = pm_idle;
+    if (release_edge != NONE && reset_edge == NONE && !rst_n) reset_edge = cycle;
+    if (reset_edge != NONE && cycle == reset_edge + 2) begin
+      release_edge = NONE;
+      forget_model();
+    end
+    if (reset_edge != NONE && cycle >= reset_edge + 2 && (release_edge == NONE || cycle < release_edge + 2))
+      watch_reset();
     if (release_edge == NONE && rst_n) release_edge = cycle;
     if (release_edge != NONE && cycle == release_edge + 2) start_model();
     if (release_edge != NONE && cycle >= release_edge + 2) begin
@@ -278,8 +288,30 @@ module sched_swap_bursts_tb;
     pm_ack_last = pm_ack;
   end
 
+  // A reset seen at edge E empties the block from E+2, and the tables return to their reset
+  // values. Requests still waiting are lost and reads issued before it send no notice.
+  task automatic forget_model();
+    table_value = reset_value;
+    swap_cycle = NONE;
+    change_open = 1'b0;
+    for (int channel = 0; channel < 4; channel++) begin
+      notice_head[channel] = 0;
+      notice_tail[channel] = 0;
+      burst_next[channel] = 0;
+      for (int index = 0; index < 8; index++) burst_start[channel][index] = NONE;
+    end
+  endtask
+
+  task automatic watch_reset();
+    if (req_ready || pm_ack || pm_idle) fail("req_ready, pm_ack or pm_idle is 1 during reset");
+    for (int channel = 0; channel < 4; channel++)
+      if (dfi_cmd[channel] != '0 || ntc_valid[channel])
+        fail($sformatf("command or notice on channel %0d during reset", channel));
+  endtask
+
   // Banks are open with an unknown row, and every command counts as issued at the release.
   task automatic start_model();
+    reset_edge = NONE;
     active_mode = int'(pm_mode);
     for (int channel = 0; channel < 4; channel++) begin
       for (int bank = 0; bank < 16; bank++) begin
@@ -1081,6 +1113,101 @@ module sched_swap_bursts_tb;
     return_home();
   endtask
 
+  // CASE 4, A RESET DURING THE HOLD OF A RE-TIME
+  // A WR to bank 0 in cycle T under PAM3 normal and a re-time to NRZ normal from T+1, whose
+  // tWTR_L holds a RD on the channel far beyond the release of a reset asserted once pm_ack
+  // has fallen. rst_n stays low for the shortest time that the tables in use allow. A RD offered
+  // during the reset is accepted at the release and is timed as on an idle channel, against
+  // the reset table of NRZ normal.
+  localparam int RESET_LEAST = 64;
+  localparam int HOLD_MARGIN = 100;  // hold left at the release
+
+  function automatic int longest_rule(int mode);
+    return larger(table_value[mode][TRC], table_value[mode][WL] + BL + table_value[mode][TWR]);
+  endfunction
+
+  task automatic reset_case(int channel, int pam3_latency, int nrz_turnaround);
+    string name;
+    int row;
+    int write;
+    int read;
+    int write_cycle;
+    int raised;
+    int hold_end;
+    int low_cycles;
+    int low_from;
+    int released;
+    int pre_wait;
+    int expected_pre;
+    int expected_act;
+    int expected_read;
+    int failures_before;
+    name = $sformatf("PAM3 WL %0d, NRZ tWTR_L %0d", pam3_latency, nrz_turnaround);
+    failures_before = failures;
+    set_table(PAM3_NORMAL, WL, pam3_latency);
+    set_table(NRZ_NORMAL, TWTR_L, nrz_turnaround);
+    row = next_row;
+    next_row += 4;
+    open_row(channel, 0, row);
+    write = new_request(1'b1, channel, 0, row, 3);
+    read = new_request(1'b0, channel, 0, row, 4);
+
+    send(request_packet(write));
+    wait_issued(write);
+    write_cycle = request_issue[write];
+    raise_change(NRZ_NORMAL, raised);
+    answer_change(raised);
+    expect_kind(name, RETIME, raised);
+    hold_end = rd_hold[channel];
+
+    // Reset
+    low_cycles = larger(RESET_LEAST, larger(longest_rule(PAM3_NORMAL), longest_rule(NRZ_NORMAL)));
+    rst_n = 1'b0;
+    low_from = cycle + 1;
+    wait_cycles(low_cycles);
+    rst_n = 1'b1;
+    send(request_packet(read));
+    released = release_edge + 2;
+    if (reset_edge != NONE || low_from + low_cycles != release_edge)
+      fail($sformatf("bench error, %s: rst_n low from %0d, released in %0d", name, low_from, release_edge));
+    if (hold_end < released + HOLD_MARGIN)
+      fail($sformatf("bench error, %s: the RD hold ends in %0d, release in %0d", name, hold_end, released));
+    wait_free(read, read);
+    wait_quiet();
+    check_request(write);
+    check_request(read);
+
+    // The bank is open with an unknown row at the release, so the read takes a PRE, an ACT and
+    // its RD, each at the first cycle that the reset table allows.
+    pre_wait = larger(current(TRAS), larger(current(TRTP), current(WL) + BL + current(TWR)));
+    expected_pre = larger(request_accept[read] + REQUEST_PATH, released + pre_wait);
+    expected_act = larger(expected_pre + current(TRP), released + current(TRC));
+    expected_read = expected_act + current(TRCD);
+    if (request_accept[read] != released)
+      fail($sformatf("%s: read accepted in %0d, the release is %0d", name, request_accept[read], released));
+    if (request_first[read] != expected_pre || request_pre[read] != expected_pre)
+      fail($sformatf("%s: first command of the read in %0d (PRE %0d), expected the PRE in %0d", name,
+                     request_first[read], request_pre[read], expected_pre));
+    if (request_act[read] != expected_act)
+      fail($sformatf("%s: ACT of the read in %0d, expected %0d", name, request_act[read], expected_act));
+    if (request_issue[read] != expected_read)
+      fail($sformatf("%s: RD in %0d, expected %0d (the hold from before the reset ran to %0d)", name,
+                     request_issue[read], expected_read, hold_end));
+
+    $display("reset, %s: WR T=%0d; re-time pm_ack T+%0d, RD held to T+%0d; rst_n low from T+%0d for %0d cycles, release R=%0d; read accepted %s, PRE %s, ACT %s, RD %s (expected R+%0d, R+%0d, R+%0d)",
+             name, write_cycle, change_ack - write_cycle, hold_end - write_cycle, low_from - write_cycle, low_cycles,
+             released, relative(request_accept[read], released, "R"), relative(request_pre[read], released, "R"),
+             relative(request_act[read], released, "R"), relative(request_issue[read], released, "R"),
+             expected_pre - released, expected_act - released, expected_read - released);
+    add_text(4, $sformatf("%s: reset %0d cycles, RD hold to R+%0d; read accepted %s, first command %s, RD %s (expected R+0, R+%0d, R+%0d)",
+                          name, low_cycles, hold_end - released, relative(request_accept[read], released, "R"),
+                          relative(request_first[read], released, "R"), relative(request_issue[read], released, "R"),
+                          expected_pre - released, expected_read - released));
+    if (failures != failures_before) $display("reset, %s: %0d failures", name, failures - failures_before);
+
+    return_home();
+  endtask
+
   // SEQUENCE
   initial begin
     void'($value$plusargs("idle_rule=%s", idle_rule));
@@ -1109,6 +1236,11 @@ module sched_swap_bursts_tb;
     left_table_case(2, 0);
     $display("case 3: %s %s", case_text[3], verdict(3));
     case_done[3] = 1'b1;
+
+    case_now = 4;
+    reset_case(1, 30, 240);
+    $display("case 4: %s %s", case_text[4], verdict(4));
+    case_done[4] = 1'b1;
 
     case_now = 0;
     finish_run();
