@@ -1238,7 +1238,7 @@ module sched_swap_bursts_tb;
     case_done[3] = 1'b1;
 
     case_now = 4;
-    reset_case(1, 30, 240);
+    for (int channel = 0; channel < 4; channel++) reset_case(channel, 30, 240);
     $display("case 4: %s %s", case_text[4], verdict(4));
     case_done[4] = 1'b1;
 
