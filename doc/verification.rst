@@ -149,6 +149,8 @@ Bursts across swaps
      - A WR under PAM3 normal with WL 30, then two re-times (and again with WL 120 and 60, tWTR_L 40), or a re-time and a drain, with a hit and a miss accepted during the second change: the hit's RD no earlier than one cycle after the write's data end plus the larger tWTR_L, the miss's PRE no earlier than one cycle after it plus the larger tWR.
    * - 3
      - A read every 5 cycles to open rows of one channel across a re-time, then, 30 cycles after every burst from before the swap has ended, a write to the left table and a read to another channel: the write leaves in its 3 decoder cycles and the read's first command comes in W+8.
+   * - 4
+     - On each channel in turn, PAM3 normal with WL 30 and NRZ normal with tWTR_L 240, a WR and a re-time, then a reset of 64 cycles while the RD hold still runs (to R+189 after the release R), with a RD offered during the reset: the RD is accepted in R, its PRE comes tRAS after the release (R+24), and the ACT and RD at the reset table's tRP and tRCD after it (R+44). During the reset the bench holds every output quiet.
 
 The extra benches of ``sched_1000``, ``sched_eco2``, ``sched_1000_eco2``, ``sched_compact`` and ``sched_compact_meco`` run it. ``sched_1000`` has no second ECO, so its run takes ``+idle_rule=data``, with which case 1 holds ``pm_idle`` to the end of both writes' data instead of the first write's recovery; every other check stays. ``make swap-bench`` runs it on the four RTLs of those levels, where it must pass, and ``make swap-bench-bad`` on the frozen and ECO RTLs and on the grade's sources without the fix (``build/s1000/base``, with ``+idle_rule=data``), which keep the faults, where each run must fail cases 1, 2 and 3.
 
@@ -158,7 +160,7 @@ Weaknesses of the bench:
 - Case 3's stream is light (a read every 5 cycles), so it shows the left table held 29 cycles, not the 170 of a heavier stream.
 - Under ``+idle_rule=data`` the ``pm_idle`` check of case 1 passes on the grade's sources without the fix too, whose ``pm_idle`` rises in the same cycles, so there only the drain's ``pm_ack`` shows fault B1. The check was seen to fail on a copy of the fixed grade with ``pm_idle`` taken from the decoder alone, outside the build.
 - tRAS is checked against the active table's only.
-- No case resets the block while a hold after a swap still runs, so a picker whose hold registers miss their reset passes every bench (mutants 15 and 16 of the draws of the levels with the fix survive).
+- Mutants 15 and 16 of the draws of the levels with the fix survive case 4. Each removes only the reset of a picker's ``hold_start``, which follows the fence's ``hold_load``, and that is cleared in reset, so after a reset of the interface's 64 cycles no pin shows it. Case 4 fails on a copy whose whole reset branch of the hold registers is removed.
 - The held-write bench accepts the request behind a held write from the seventh cycle after no burst is in flight, where the interface gives the ninth, so it would miss a regression of one or two cycles.
 
 Compact block

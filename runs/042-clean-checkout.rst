@@ -46,4 +46,4 @@ The frozen and ECO layouts equal release 1.1 (``layout_digest: all 4 layouts equ
 
 The metal-only ECO did not repeat run 041. The rebuilt cone, its arrival times and the cone's netlist were the same, but the mapping's refinement ended elsewhere: 4,151 um of estimated wire against 4,301, 10 modules against 12, the farthest spare 33.4 um against 41.3, and 295 nets rerouted against 297. That mapping also passes, with setup +139.3 ps against +117.2. So the mapping still depends on something that changes from process to process, which was not found in this run. The level's database therefore does not rebuild byte for byte, and this is open.
 
-Two mutants survive on every level with the burst fix (numbers 15 and 16 of the draws). The draws of ``sched_eco2``, ``sched_compact`` and ``sched_compact_meco`` give 15, and those of the grades give 16. Each holds ``rst_n`` at 1 in the reset branch of one picker's hold registers (``hold_start``, ``rd_hold``, ``wr_hold``, ``pre_hold``, ``old_left``, ``old_busy``), which then count on through a reset. The benches start from registers at 0, so the mutant differs only when the block is reset while a hold after a swap still runs and a command of the held kind follows before the hold would have ended, and no bench resets there. Run 039's record does not list it, and no bench for it was written in this run. The mutants check passes on each level (90.0% by the design's own bench).
+Two mutants survive on every level with the burst fix (numbers 15 and 16 of the draws). The draws of ``sched_eco2``, ``sched_compact`` and ``sched_compact_meco`` give 15, and those of the grades give 16. Each holds ``rst_n`` at 1 at the reset of one picker's ``hold_start`` alone, which then follows the fence's ``hold_load`` through a reset. The fence clears ``hold_load`` in reset and the holds keep their own reset, so after a reset of the 64 cycles that the interface asks the mutant equals the design. Run 039's record does not list it. After this run, case 4 of the swap bench (a reset of 64 cycles while a RD hold of a re-time still runs, on each channel) was added; it passes on the fixed RTL of all four levels and fails on a copy whose whole reset branch of the hold registers is removed, when its registers start at 0. ``signoff run --only mutants`` on ``sched_eco2`` and ``sched_1000`` with it still finds 15 and 16 surviving, with the run of case 4 passing (RD in R+44). The mutants check passes on each level (90.0% by the design's own bench).
