@@ -3,7 +3,7 @@
 # BENCH PASS. The grade has no second ECO, so its pm_idle is judged by the end of the data.
 # The bad case runs it on the frozen RTL, the ECO's and the grade's without the fix (the
 # grade's again by the end of the data), which keep the faults, and each of those runs must
-# fail cases 1, 2 and 3 on their own lines.
+# fail cases 1, 2 and 3 on their own lines. Case 4, a reset during a hold, passes there too.
 SWAP_BENCH_OUT = build/bursts_bench
 SWAP_BENCH_LINES = ^case [0-9]|^BENCH
 
