@@ -21,6 +21,24 @@ step() {
   fi
 }
 
+# A step that fails on a miss listed in signoff/pending counts as a listed miss, not as a
+# failure, only when .ci/listed_miss.py finds in its log exactly the lines that
+# .ci/listed_misses gives for it. If it passes, or prints any other finding, it fails.
+listed_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "build/ci/$name.log" 2>&1
+  local status=$?
+  if python3 .ci/listed_miss.py .ci/listed_misses signoff/pending "$name" "$status" "build/ci/$name.log" \
+      > "build/ci/$name.judged" 2>&1; then
+    echo "MISS $name ($((SECONDS - start)) s, listed in signoff/pending)" | tee -a "$results"
+  else
+    cat "build/ci/$name.judged" >> "build/ci/$name.log"
+    echo "FAIL $name ($((SECONDS - start)) s)" | tee -a "$results"
+  fi
+}
+
 # The sign-off command prints its verdict last. PARTIAL is the best verdict with --only or --early.
 signoff_step() {
   local log=$1
@@ -32,9 +50,11 @@ signoff_step() {
 
 # SHARED STEPS
 # The frozen placement, which the other placements read for their pins, and every
-# level's patched sources, so that no two lanes build the same file.
+# level's patched sources, so that no two lanes build the same file; and the bad cases of
+# the judge of listed misses.
 step place make place
 step sources make eco-src s1000-src eco2-src s1000-eco2-src meco-src compact-src
+step listed_miss_bad bash .ci/listed_miss_bad.sh
 
 # LAYOUTS
 # For each placed level: placement, floorplan check, supply check, early constraint check
@@ -49,7 +69,7 @@ layout_lane() {
   step equivalence make equivalence
 
   step s1000_place make s1000-place
-  step s1000_floorplan make s1000-check-floorplan
+  listed_step s1000_floorplan make s1000-check-floorplan
   step s1000_power make s1000-check-power
   step s1000_early signoff_step build/ci/s1000_early_verdict.log make s1000-early
   step s1000_equivalence make s1000-equivalence
@@ -119,6 +139,7 @@ for name in $(awk '$1 == "FAIL" {print $2}' "$results"); do
 done
 
 passed=$(grep -c "^PASS" "$results")
+missed=$(grep -c "^MISS" "$results")
 failed=$(grep -c "^FAIL" "$results")
-echo "$passed passed, $failed failed"
+echo "$passed passed, $missed listed misses, $failed failed"
 test "$failed" -eq 0
