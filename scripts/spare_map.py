@@ -2,6 +2,7 @@
 """Maps the changed cone of a resynthesized netlist onto free spare cells of a routed layout."""
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -63,7 +64,7 @@ def distance(a, b):
 
 
 def centroid(points):
-    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    return (math.fsum(p[0] for p in points) / len(points), math.fsum(p[1] for p in points) / len(points))
 
 
 # WIRE-LOAD MODEL
@@ -656,7 +657,7 @@ def main():
             keys = set()
             for name in names:
                 keys |= members.get(name, set())
-            return sum(weight.get(key, 1.0) * net_length(key) for key in sorted(keys, key=str))
+            return math.fsum(weight.get(key, 1.0) * net_length(key) for key in sorted(keys, key=str))
 
         def target_of(name):
             points = [where(point) for key in sorted(members.get(name, ()), key=str) for point in nets[key]
@@ -668,7 +669,7 @@ def main():
         for master in set(masters_of.values()):
             pool[master] = sorted(free.get(master, []) + [spare for name, spare in assignment.items()
                                                           if masters_of[name] == master])
-        start_length = sum(net_length(key) for key in nets)
+        start_length = math.fsum(net_length(key) for key in nets)
         for sweep in range(20):
             _, slack, _ = estimate()
             worst = min(slack.values())
@@ -709,7 +710,7 @@ def main():
                     moved += 1
             if not moved:
                 break
-        end_length = sum(net_length(key) for key in nets)
+        end_length = math.fsum(net_length(key) for key in nets)
         return start_length, end_length, target_of
 
     first_length, _, _ = refine()
