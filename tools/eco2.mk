@@ -24,9 +24,13 @@ $(2)/checks/check_floorplan: $(2)/final/sched.def
 		test $$$$status -eq 0 && grep -q "meets the targets" $(2)/checks/check_floorplan.log
 
 # The check's make takes the final layout as built (-o), so that its variables, which
-# make passes on in the environment, never reach a flow.
+# make passes on in the environment, never reach a flow. Since -o also hides a changed
+# layout from it, the views are kept with the digest of the DEF they were written from,
+# and written again when that differs.
 $(2)/checks/views: $(2)/final/sched.def
+	@sha256sum $(2)/final/sched.def | cmp -s - $(2)/views/layout.sha256 || rm -rf $(2)/views
 	$$(MAKE) --no-print-directory -o $(2)/final/sched.def $(2)/views/sched.lef $$($(1)_CHECK_VARS)
+	@sha256sum $(2)/final/sched.def > $(2)/views/layout.sha256
 endef
 
 # DIAGNOSIS OF THE HOLD
