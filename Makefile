@@ -33,6 +33,7 @@ include meco/meco.mk
 include tools/meco_bench.mk
 include tools/meco.mk
 include tools/swap_bench.mk
+include tests/formal/formal.mk
 
 # FUNCTION
 # Testbench runs, coverage and mutants on the RTL, as sign-off runs them.

@@ -87,8 +87,9 @@ layout_lane() {
 # RTL and the patched model; the second ECO's new RTLs with the locked, strict directed
 # and lockstep benches, the strict benches passing on them and refusing the three
 # released RTLs, the swap bench passing on the RTLs with the burst fix and refusing the
-# frozen and ECO RTLs and the grade's without it, and the patched model; the metal-only ECO's RTL with the locked bench
-# and its patch, the second ECO's strict benches and the tRAS hold bench with +strict,
+# frozen and ECO RTLs and the grade's without it, the proof that mutants 15 and 16 are
+# equivalent and its bad cases, and the patched model; the metal-only ECO's RTL with the
+# locked bench and its patch, the second ECO's strict benches and the tRAS hold bench with +strict,
 # the hold bench's refusal of release 1.4's RTL, the form bench of the registered hold
 # and its bad case, and the patched model.
 function_lane() {
@@ -103,6 +104,8 @@ function_lane() {
   step eco2_strict_bad make eco2-strict-bad
   step swap_bench make swap-bench
   step swap_bench_bad make swap-bench-bad
+  step hold_start_proof make hold-start-proof
+  step hold_start_proof_bad make hold-start-proof-bad
   step eco2_model_test make eco2-model-test
 
   step meco_function signoff_step build/ci/meco_function_verdict.log make meco-function
