@@ -30,11 +30,19 @@ lappend options -display_option {Nets/Signal false} -display_option {Instances/P
 # and the script then ends the session itself. The macros, buffers and clock, tap
 # and filler cells keep their outlines. The signal pins are selected, so that they
 # are drawn in the selection colour.
+# IMAGE_MARK_FILE lists further cells to mark, one name a line.
+set marked {}
+if {[info exists ::env(IMAGE_MARK_FILE)]} {
+  set in [open $::env(IMAGE_MARK_FILE)]
+  foreach name [split [string trim [read $in]] \n] { dict set marked $name 1 }
+  close $in
+}
 if {$units} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     if {[info exists ::env(IMAGE_MARK)] && [string match $::env(IMAGE_MARK) $name]} continue
+    if {[dict exists $marked $name]} continue
     switch -glob -- $name {
       *.u_picker.* { set group 0 }
       *.u_banks.* { set group 1 }
@@ -54,6 +62,9 @@ if {$units} {
   # IMAGE_MARK (an instance name pattern) draws those cells in the selection colour alone.
   if {[info exists ::env(IMAGE_MARK)]} {
     select -type Inst -name $::env(IMAGE_MARK)
+  }
+  foreach name [dict keys $marked] {
+    select -type Inst -name $name
   }
 }
 

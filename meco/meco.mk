@@ -55,3 +55,19 @@ meco-masks-bad: $(MECO_OUT)/final/sched.def
 .PHONY: meco-function
 meco-function: meco-src
 	signoff run signoff/sched_compact_meco.toml --only lock,design,bench --out build/signoff/meco_function -j $(SIGNOFF_JOBS)
+
+# PICTURE
+# The final layout with the spares that the ECO takes marked, listed from its edits.
+MECO_IMAGE = runs/sched_compact_meco.png
+
+$(MECO_IMAGE): $(MECO_OUT)/final/sched.def $(MECO_OUT)/map/edits.tcl flow/image.tcl
+	grep -o '{spare_[0-9]*_[0-9]*_[a-z]*[0-9]*}' $(MECO_OUT)/map/edits.tcl | tr -d '{}' | sort -u > $(MECO_OUT)/used_spares.txt
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_DIR) IMAGE_DEF=$< IMAGE_FILE=$(abspath $(MECO_OUT))/final_units.png \
+		IMAGE_UNITS=1 IMAGE_RESOLUTION=0.2 IMAGE_MARK_FILE=$(MECO_OUT)/used_spares.txt \
+		$(OPENROAD_VIEWER) -gui -no_settings flow/image.tcl > $(MECO_OUT)/final_image.log 2>&1
+	convert $(MECO_OUT)/final_units.png -alpha off -colors 64 PNG8:$@
+	test -s $@ && test $$(stat -c %s $@) -lt 1048576
+
+meco-image: $(MECO_IMAGE)
+
+.PHONY: meco-image
