@@ -478,4 +478,9 @@ These cases were found in the RTL of ``sched_compact_meco`` and ``sched_1000_eco
      - On the spare-cell layout with the fix, the metal-only ECO's cone reads one net 19 times, more than one level of spare buffers at a fan-out of 4 carries, and the mapping refused it. With a second level of buffers the level missed setup at SS by 56 ps, with 8 spare-buffer inputs over the slew limit: the whole-block synthesis had built the cone at the block's clock without the layout's arrival times, with 15 gates behind the late table select, and the buffers, two in each module, came from up to 39 um away.
      - serious
      - The cone is built again on its own for delay from its inputs' arrival times on the start layout, and checked against the patched synthesis by simulation before it is mapped. Fan-out is split by the readers' places, with copies of the driving gate or buffers next to each group, and a routed net whose readers spread far gets one buffer beside its driver (Specification, Mapping onto spares).
-     - ``make meco-map-bad``; the level's ``slack`` and ``electrical`` items (run 041: +117.2 ps, no slew over)
+     - ``make meco-map-bad``; the level's ``slack`` and ``electrical`` items (run 043: +139.3 ps, no slew over)
+   * - B7
+     - The spare mapping gave another map from the same cone, arrival times and layout under another Python version (12 modules under 3.11, 10 under 3.13), since the two interpreters sum floats differently and the refinement's swaps compare those sums. So ``sched_compact_meco`` did not rebuild byte for byte.
+     - minor
+     - The refinement and the centroids sum with exact rounding (``math.fsum``).
+     - Run 043: both interpreters write the same edits, and the level's DEF equals that of a clean clone

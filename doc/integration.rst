@@ -445,4 +445,4 @@ The spare cells in the hand-off:
      - 155.1
      - 47.5
 
-The ECO leaves the tree as it is; its clock report reads the same figures within 0.2 ps (run 041). All sinks are 11,231 registers (144 of them spares), 206 clock gate copies and the 40 register-file clock pins.
+The ECO leaves the tree as it is; its clock report reads the same figures within 0.2 ps (run 043). All sinks are 11,231 registers (144 of them spares), 206 clock gate copies and the 40 register-file clock pins.

@@ -634,8 +634,8 @@ The patched RTL is synthesized twice: once as every level is, for sign-off's equ
 - Nets of the routed database that compute the same function as a net of the cone are found by simulation signatures and reused; a net wired above M5 is not tapped, a copy below it or its complement serves.
 - 8 registers change (``timing.tras``) and 25 are added. Flip-flops go nearest to the changed registers and gates in the order of the cone, each onto the nearest free spare of its type, and no spare is taken more than 50 um from the middle of the cells that it connects to.
 - Fan-out is decided after that first placement. The readers of a net that drives more than four pins of the cone are grouped by place: the group of the most critical reader stays on the net, and each other group gets a copy of the driving gate, or a spare buffer next to it. A routed net whose readers in the cone spread over more than 24 um, off the critical chains, feeds them through one buffer beside its driver, so that a spare x1 gate never drives a long wire.
-- Swaps between spares of one type then shorten the wire, each net weighted by an estimate of its slack. The refinement does not yet end on the same map in every process (run 042 mapped the same cone to 10 modules, 4,151 um, and passed too).
-- Result (run 041): 273 of the 1,940 free spares (25 flip-flops, 219 gates, 9 copies of gates and 20 buffers) in 12 modules, the farthest 41.3 um from its cells, 4,301 um of estimated wire. ``build/meco/map/spares.log`` lists every spare used with its distance.
+- Swaps between spares of one type then shorten the wire, each net weighted by an estimate of its slack. The costs are summed with exact rounding, since the interpreters' own float sums differ and had led the refinement to different maps (design review B7).
+- Result (run 043): 273 of the 1,940 free spares (25 flip-flops, 219 gates, 9 copies of gates and 20 buffers) in 10 modules, the farthest 33.4 um from its cells, 4,151 um of estimated wire. ``build/meco/map/spares.log`` lists every spare used with its distance.
 
 The edits (``flow/meco.tcl``) connect the spares, move each changed register's D to the cone and leave the old cone's gates placed; no cell is added, removed or moved, and fillers stay.
 
@@ -647,23 +647,23 @@ By the method of the sign-off command's notes (design review M4): a scratch layo
 Results
 ~~~~~~~
 
-``sched_compact_meco`` passes its whole sign-off on the spare-cell layout with the burst fix (run 041). Its ``frozen`` check against that layout finds 0 changes in the base layers, pins, pin order, outline and clock tree and in M6 to M9 with V5 to V9; no cell is added, removed, resized or moved, 297 nets are rerouted, and equivalence of the final netlist with the patched RTL's synthesis passes. The worst setup path at SS runs between two added registers on spares, from the active table's tRAS (``active_param[17]``) to the hold's count (``hold_count[3]``), and the worst slew in the cone is 299.6 ps against 320 ps. Design review B6 gives the fault that the rebuilt cone and the placed fan-out mend.
+``sched_compact_meco`` passes its whole sign-off on the spare-cell layout with the burst fix (run 043). Its ``frozen`` check against that layout finds 0 changes in the base layers, pins, pin order, outline and clock tree and in M6 to M9 with V5 to V9; no cell is added, removed, resized or moved, 295 nets are rerouted, and equivalence of the final netlist with the patched RTL's synthesis passes. The worst setup path at SS lies outside the cone, from ``pm_req`` to the decoder's skid register, and the worst slew of the layout is 251.1 ps at a queue clock gate's SE pin, against 320 ps. Design review B6 gives the fault that the rebuilt cone and the placed fan-out mend.
 
-.. list-table:: Metal-only ECO (run 041)
+.. list-table:: Metal-only ECO (run 043)
    :header-rows: 1
 
    * - Figure
      - Value
    * - spares used
-     - 273 of 1,940 free (25 flip-flops, 219 gates, 9 copies of gates and 20 buffers), in 12 of the 36 modules
+     - 273 of 1,940 free (25 flip-flops, 219 gates, 9 copies of gates and 20 buffers), in 10 of the 36 modules
    * - farthest spare
-     - 41.3 um from the middle of the cells it connects to
+     - 33.4 um from the middle of the cells it connects to
    * - nets rerouted
-     - 297, 0 routing violations
+     - 295, 0 routing violations
    * - masks that change
      - M1, V1, M2, V2, M3, V3, M4, V4, M5 (per-layer GDS compare, pass figure "metal and via layers up to M5")
    * - setup at SS, hold at FF
-     - +117.2 ps, +10.5 ps (the spare-cell layout: +146.6 ps, +10.1 ps)
+     - +139.3 ps, +10.3 ps (the spare-cell layout: +146.6 ps, +10.1 ps)
    * - clock insertion and skew at SS
      - 230.8 ps, 72.7 ps
    * - drop, column fill, idle latency

@@ -160,8 +160,15 @@ Weaknesses of the bench:
 - Case 3's stream is light (a read every 5 cycles), so it shows the left table held 29 cycles, not the 170 of a heavier stream.
 - Under ``+idle_rule=data`` the ``pm_idle`` check of case 1 passes on the grade's sources without the fix too, whose ``pm_idle`` rises in the same cycles, so there only the drain's ``pm_ack`` shows fault B1. The check was seen to fail on a copy of the fixed grade with ``pm_idle`` taken from the decoder alone, outside the build.
 - tRAS is checked against the active table's only.
-- Mutants 15 and 16 of the draws of the levels with the fix survive case 4. Each removes only the reset of a picker's ``hold_start``, which follows the fence's ``hold_load``, and that is cleared in reset, so after a reset of the interface's 64 cycles no pin shows it. Case 4 fails on a copy whose whole reset branch of the hold registers is removed.
+- Mutants 15 and 16 of the draws of the levels with the fix survive case 4, as no bench can kill them (Proof of the hold_start mutants, below). Case 4 fails on a copy whose whole reset branch of the hold registers is removed.
 - The held-write bench accepts the request behind a held write from the seventh cycle after no burst is in flight, where the interface gives the ninth, so it would miss a regression of one or two cycles.
+
+Proof of the hold_start mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 15 and 16 remove only the reset of a picker's ``hold_start``, which then takes ``hold_load`` in reset too. ``make hold-start-proof`` proves with SymbiYosys, by k-induction on a miter of the picker and its mutant, that no output of the picker shows the change when every reset lasts at least two cycles, as the interface's 64 do. It runs on the 800 MHz sources and on the grade's, and the pickers, channels and fences of all five levels with the fix are among those two sets. The miter assumes that ``hold_load`` is 0 in a cycle after a reset cycle, which is proved on the fence and on the channel register that drives the picker. Induction closes only with the two copies' registers asserted equal as well.
+
+``make hold-start-proof-bad`` must end in a counterexample at the pins in two cases: the mutant also loses the reset of ``rd_hold`` (a RD in cycle 3 that the mutant holds back), and a reset may last one cycle (the mutant's ``old_busy`` rises two cycles later). CI runs both, in 24 s and 44 s here. An error, a time-out or an undecided proof fails either target. The proof covers the RTL, not the netlists, and does not compare the outputs of the first two cycles after power-up.
 
 Compact block
 -------------

@@ -406,3 +406,11 @@ One row per layout run. Timing is at SS for setup and at the worse of SS and FF 
      - 0
      - 0 (routing passed)
      - sign-off's counts as in runs 039 to 041, the metal-only ECO's mapping aside
+   * - 043 ``sched_compact_meco`` mapped with exactly rounded sums, whole sign-off with ``--record``
+     - sign-off PASS, 29 checks; 295 nets rerouted, 0 cells added or moved
+     - +139.3
+     - 0
+     - +10.3
+     - 0
+     - 0 (routing passed)
+     - 9,090 (sign-off's count)

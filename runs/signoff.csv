@@ -66,14 +66,14 @@ sched_compact_meco,core_area_um2,16606.6
 sched_compact_meco,die_area_um2,17353.8
 sched_compact_meco,excepted_endpoints,2
 sched_compact_meco,exceptions,5
-sched_compact_meco,hold_slack_ns,0.010516
+sched_compact_meco,hold_slack_ns,0.010335
 sched_compact_meco,max_delays_ns,1.25
 sched_compact_meco,period_ns,1.25
-sched_compact_meco,power_mw,133.991
-sched_compact_meco,setup_slack_ns,0.117219
+sched_compact_meco,power_mw,133.99
+sched_compact_meco,setup_slack_ns,0.139278
 sched_compact_meco,synth_cells,52553
 sched_compact_meco,timed_endpoints,47356
-sched_compact_meco,wire_length_um,354313
+sched_compact_meco,wire_length_um,354130
 sched_eco,bench_column_fill_pct,96
 sched_eco,bench_idle_latency_cycles,5
 sched_eco,cell_area_um2,8677.78
