@@ -58,6 +58,6 @@ Also in this run
 ----------------
 
 - Mutants 15 and 16: ``make hold-start-proof`` proves by k-induction that the mutants, which drop only the reset of a picker's ``hold_start``, cannot be told from the design at the picker's outputs once every reset lasts two cycles or more (Verification plan, Proof of the hold_start mutants). The proof passed on the 800 MHz and the grade's sources in 24 s, and its two bad cases ended in counterexamples at the pins in 44 s.
-- CI: the grade's floorplan step now counts as a listed miss when its log shows exactly the listed lines. In a clean clone of commit ce643e3 with an empty HOME, CI gave ``42 passed, 1 listed misses, 0 failed`` in 13 minutes, with exit 0; the longest steps were the grade's function (315 s), the frozen function (222 s) and the grade's early check (195 s).
+- CI: the grade's floorplan step now counts as a listed miss when its log shows exactly the listed lines. In a clean clone of commit ce643e3 with an empty HOME, CI gave ``42 passed, 1 listed misses, 0 failed`` in 13 minutes, with exit 0; the longest steps were the grade's function (315 s), the frozen function (222 s) and the grade's early check (195 s). With the proof's two steps added, a clean clone of commit 164c042 gave ``44 passed, 1 listed misses, 0 failed`` in 15 minutes, with exit 0 (``MISS s1000_floorplan (8 s, listed in signoff/pending)``, ``PASS hold_start_proof (24 s)``, ``PASS hold_start_proof_bad (45 s)``).
 
 Not run: no whole sign-off of the other six levels and no ``make signoff`` in a clean clone after the fix; the other six layouts are those of runs 039, 040 and 042.
